@@ -11,7 +11,7 @@ CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl 
 CHIP_INPUTS = $(CORE_INPUTS) $(sort $(wildcard flow/psi_chip/*.tcl flow/psi_chip/*.mk flow/psi_chip/*.tsv flow/psi_chip/constraints/*.sdc))
 
 .PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
-  keep-core synth place cts route final chip-floorplan signoff clean
+  reset-x scan-chains scan-shift current-density flat-timing keep-core synth place cts route final chip-floorplan signoff clean
 
 # reference model and its cases
 model:
@@ -29,16 +29,19 @@ bench:
 	signoff run signoff/psi_core.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/psi_core.bench
 
 # partition through global placement
+CORE_STAMP = $(PSI_CORE_WORK)/.inputs-$(PSI_CORE_VARIANT).sha256
+CORE_FOLDERS = $(foreach kind,results logs reports objects,$(PSI_CORE_WORK)/$(kind)/ihp-sg13g2/psi_core/$(PSI_CORE_VARIANT))
+
 keep-core:
-	scripts/keep_build.sh build/psi_core $(CORE_INPUTS)
+	KEEP_CLEAR="$(CORE_FOLDERS)" scripts/keep_build.sh $(CORE_STAMP) $(CORE_INPUTS)
 
 synth: keep-core
 	$(MAKE) psi_core-synth
-	scripts/promote_stamp.sh build/psi_core
+	scripts/promote_stamp.sh $(CORE_STAMP)
 
 place: keep-core
 	$(MAKE) psi_core-global-place
-	scripts/promote_stamp.sh build/psi_core
+	scripts/promote_stamp.sh $(CORE_STAMP)
 
 floorplan-check: place
 	$(MAKE) psi_core-check-floorplan
@@ -60,15 +63,20 @@ sram-structure: place
 	  PSI_SRAM_SLACK_NS=none openroad -exit -threads 4 flow/check_sram_paths.tcl
 
 sram-check:
-	PSI_CHECK_ODB=$(PSI_CORE_RESULTS)/$(SRAM_CHECK_STAGE).odb PSI_CHECK_SDC=flow/psi_core/constraints/psi_core_func.sdc PSI_CHECK_PROPAGATED=1 \
+	PSI_CHECK_ODB=$(PSI_CORE_RESULTS)/6_final.odb PSI_CHECK_SPEF=$(PSI_CORE_RESULTS)/6_final.spef \
+	  PSI_CHECK_SDC=flow/psi_core/constraints/psi_core_func.sdc PSI_CHECK_PROPAGATED=1 \
 	  PSI_SRAM_SLACK_NS=$(SRAM_SLACK_NS) openroad -exit -threads 4 flow/check_sram_paths.tcl
 
-ci: model cases-check bench floorplan-check sram-structure early-core early-chip
+# four-state reset simulation of the chip's RTL
+reset-x:
+	scripts/check_reset_x.sh rtl build/reset_x/sim
+
+ci: model cases-check bench reset-x floorplan-check sram-structure early-core early-chip
 
 # full build and sign-off, outside CI
 cts: keep-core
 	$(MAKE) psi_core-cts
-	scripts/promote_stamp.sh build/psi_core
+	scripts/promote_stamp.sh $(CORE_STAMP)
 
 # the chip's floorplan on views of the partition after its clock tree
 chip-floorplan: cts
@@ -77,11 +85,53 @@ chip-floorplan: cts
 
 route: keep-core
 	$(MAKE) psi_core-route
-	scripts/promote_stamp.sh build/psi_core
+	scripts/promote_stamp.sh $(CORE_STAMP)
 
 final: keep-core
 	$(MAKE) psi_core-finish
-	scripts/promote_stamp.sh build/psi_core
+	scripts/promote_stamp.sh $(CORE_STAMP)
+
+# scan chains traced on the final database, then shifted through on the final netlist
+SCAN_CHECK = build/scan_check/$(PSI_CORE_VARIANT)
+
+scan-chains:
+	mkdir -p $(SCAN_CHECK)
+	PSI_CHECK_ODB=$(PSI_CORE_RESULTS)/6_final.odb PSI_SCAN_CHAIN_FILE=$(SCAN_CHECK)/scan_chains.txt \
+	  openroad -exit -no_init -threads 2 flow/check_scan_chains.tcl
+
+scan-shift: scan-chains
+	scripts/scan_shift.sh $(PSI_CORE_RESULTS)/6_final.v $(SCAN_CHECK)/scan_chains.txt $(SCAN_CHECK)
+
+# current density of the supply grids, from the ir check's files of the whole sign-off runs
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+CORE_SIGNOFF_OUT ?= build/signoff/psi_core
+CHIP_SIGNOFF_OUT ?= build/signoff/psi_chip
+
+current-density:
+	python3 flow/check_current_density.py $(CORE_SIGNOFF_OUT) $(PLATFORM_LEF)/sg13g2_tech.lef \
+	  --cells $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+	python3 flow/check_current_density.py $(CHIP_SIGNOFF_OUT) $(PLATFORM_LEF)/sg13g2_tech.lef \
+	  --cells $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef build/psi_core/views/psi_core.lef
+
+# flat timing across both levels, from their routed databases, one sta session a corner
+FLAT_TIMING = build/flat_timing
+
+flat-timing:
+	mkdir -p $(FLAT_TIMING)
+	PSI_FLAT_ODB=$(PSI_CHIP_RESULTS)/6_final.odb PSI_FLAT_NETLIST=$(FLAT_TIMING)/psi_chip.v \
+	  openroad -no_init -no_splash -exit flow/flat/netlist.tcl
+	PSI_FLAT_ODB=$(PSI_CORE_RESULTS)/6_final.odb PSI_FLAT_NETLIST=$(FLAT_TIMING)/psi_core.v \
+	  openroad -no_init -no_splash -exit flow/flat/netlist.tcl
+	status=0; \
+	for corner in slow fast; do \
+	  PSI_FLAT_CORNER=$$corner PSI_FLAT_REPORTS=$(FLAT_TIMING) \
+	  PSI_FLAT_CHIP_NETLIST=$(FLAT_TIMING)/psi_chip.v PSI_FLAT_CHIP_SPEF=$(PSI_CHIP_RESULTS)/6_final.spef \
+	  PSI_FLAT_CORE_NETLIST=$(FLAT_TIMING)/psi_core.v PSI_FLAT_CORE_SPEF=$(PSI_CORE_RESULTS)/6_final.spef \
+	    sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl > $(FLAT_TIMING)/flat_timing_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|Error|Warning|flat timing)' $(FLAT_TIMING)/flat_timing_$$corner.log; \
+	done; \
+	exit $$status
 
 signoff: final
 	signoff run signoff/psi_core.toml -j $(SIGNOFF_CORES)

@@ -11,8 +11,16 @@ read_sdc $::env(PSI_CHECK_SDC)
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+# extracted parasitics on a routed database, estimates before routing
+if {[info exists ::env(PSI_CHECK_SPEF)]} {
+  if {![file exists $::env(PSI_CHECK_SPEF)]} {
+    error "no parasitics at $::env(PSI_CHECK_SPEF)"
+  }
+  read_spef $::env(PSI_CHECK_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # before timing repair the slack means little, so PSI_SRAM_SLACK_NS = none reports it without judging
 set least_slack 0.5

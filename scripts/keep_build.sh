@@ -1,19 +1,26 @@
 #!/bin/bash
-# usage: keep_build.sh BUILD_DIR INPUT...
-# A fresh checkout gives every source a new date, so make would redo every stage.
-# Where the inputs' content is the one that the build folder was made from, the
-# built files are dated now; otherwise the build folder is left alone (and make
-# redoes what changed), and the new content hash is written after the build.
+# usage: KEEP_CLEAR="DIR..." keep_build.sh STAMP INPUT...
+# A fresh checkout gives every source a new date, and the flow's stages depend only on the stage
+# before them, so dates alone would either redo every stage or none. Where the inputs' content is the
+# one that the build was made from, the built files are dated now; otherwise the folders in KEEP_CLEAR
+# are emptied so that make rebuilds them, and the new content hash waits for promote_stamp.sh.
 set -euo pipefail
-build=$1
+stamp=$1
 shift
-mkdir -p "$build"
-hash=$(cat "$@" 2>/dev/null | sha256sum | cut -d' ' -f1)
-stamp=$build/.inputs.sha256
+mkdir -p "$(dirname "$stamp")"
+hash=$(cat "$@" | sha256sum | cut -d' ' -f1)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
-    find "$build" -type f ! -name .inputs.sha256 -exec touch {} +
-    echo "keep_build: $build matches its inputs"
+    for dir in ${KEEP_CLEAR:-}; do
+        if [ -d "$dir" ]; then
+            find "$dir" -type f -exec touch {} +
+        fi
+    done
+    echo "keep_build: $stamp matches its inputs"
 else
-    echo "keep_build: $build is rebuilt from changed inputs"
+    echo "keep_build: inputs changed, clearing ${KEEP_CLEAR:-nothing}"
+    rm -f "$stamp"
+    for dir in ${KEEP_CLEAR:-}; do
+        rm -rf "$dir"
+    done
     echo "$hash" > "$stamp.next"
 fi

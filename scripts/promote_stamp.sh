@@ -1,8 +1,7 @@
 #!/bin/bash
-# usage: promote_stamp.sh BUILD_DIR
-# after a stage has succeeded, the build folder is marked as made from the current inputs
+# usage: promote_stamp.sh STAMP
+# after a stage has succeeded, the build is marked as made from the current inputs
 set -euo pipefail
-stamp=$1/.inputs.sha256
-if [ -f "$stamp.next" ]; then
-    mv -f "$stamp.next" "$stamp"
+if [ -f "$1.next" ]; then
+    mv -f "$1.next" "$1"
 fi

@@ -1,0 +1,19 @@
+`timescale 1ns/1ps
+
+module sg13g2_slgcp_1 (
+  input  GATE,
+  input  SCE,
+  input  CLK,
+  output GCLK
+);
+
+  reg enable;
+
+  // latch open while the clock is low
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
