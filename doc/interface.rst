@@ -23,7 +23,7 @@ port                 dir    width  clock       function
 ``test_mode``        in     1                  test mode, 0 in functional use
 ===================  =====  =====  ==========  ==========================================================
 
-In test mode ``pix_data[7:0]`` are the scan inputs of chains 0 to 7 and ``res_data[7:0]`` their outputs. The production test use is described in the Cobh-PSI plan, Memory test and scan.
+In test mode ``pix_data[7:0]`` are the scan inputs of chains 0 to 7 and ``res_data[7:0]`` their outputs. The production test use is described in Cobh-PSI production test, Scan.
 
 Pixel port
 ----------

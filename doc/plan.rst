@@ -172,7 +172,7 @@ mode       clocks                                    case analysis
 Memory test and scan
 --------------------
 
-``psi_mbist`` runs March C- on all seven macros in parallel through their BIST ports, once with a solid background (every bit equal) and once with a column-stripe background (even bits equal to the written value, odd bits its complement). The elements are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), 10 operations per word, 10,240 in all, one a cycle. Macro i is ``u_pm0``, ``u_pm1``, ``u_uw``, ``u_hl0``, ``u_hl1``, ``u_hl2``, ``u_hl3`` for i = 0 to 6. Each collar drives ``A_BIST_DIN`` from the two pattern nets, takes its address and operation from a narrow bus, and compares the read data from the functional capture flip-flops into one fail flag, so no extra load sits on ``A_DOUT``. ``A_MEN`` and ``A_BIST_MEN`` are low for one cycle on each side of every change of ``A_BIST_EN``. The first failing address is that of the first read in time that fails in any macro.
+``psi_mbist`` runs March C- on all seven macros in parallel through their BIST ports, once with a solid background (every bit equal) and once with a column-stripe background (even bits equal to the written value, odd bits its complement). The elements are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), 10 operations per word, 10,240 in all, one a cycle. Macro i is ``u_pm0``, ``u_pm1``, ``u_uw``, ``u_hl0``, ``u_hl1``, ``u_hl2``, ``u_hl3`` for i = 0 to 6. Each collar drives ``A_BIST_DIN`` from the two pattern nets, takes its address and operation from a narrow bus, and compares the read data from the functional capture flip-flops into one fail flag, so no extra load sits on ``A_DOUT``. ``A_MEN`` and ``A_BIST_MEN`` are low for two cycles on each side of every change of ``A_BIST_EN``. The first failing address is that of the first read in time that fails in any macro.
 
 Every flip-flop is a scan flip-flop. Eight chains, balanced within 5% of each other and ordered by placement, take their inputs from ``pix_data[7:0]`` and drive ``res_data[7:0]`` through the ``test_mode`` multiplexers. No chain ends on the first stage of a synchroniser.
 

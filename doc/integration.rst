@@ -1,0 +1,108 @@
+Cobh-PSI integration notes
+==========================
+
+``psi_core`` holds every unit of Cobh-PSI, the seven SRAMs, the scan chains and the memory test. It is hardened on its own and placed by ``psi_chip``, which adds only the pad ring, the core ring and the wiring between them. The partition's ports carry the names of the chip's pads one to one, with no test port at the boundary (Cobh-PSI interface, Ports).
+
+Views
+-----
+
+============  ==================================================================  ========================
+view          files                                                               written by
+============  ==================================================================  ========================
+abstract      ``psi_core.lef``                                                    ``make psi_core-views``
+timing model  ``psi_core_slow.lib``, ``psi_core_typ.lib``, ``psi_core_fast.lib``  ``make psi_core-views``
+netlist       ``6_final.v``                                                       ``make final``
+parasitics    ``6_final.spef``                                                    ``make final``
+layout        ``6_final.gds``                                                     ``make final``
+constraints   one set for each mode, under ``flow/psi_core/constraints``          committed
+============  ==================================================================  ========================
+
+``make final`` takes the partition through OpenROAD-flow-scripts to its routed and filled database, and writes the netlist, the parasitics and the GDS, with the SRAM layouts merged in, to the results of the flow variant that ``PSI_CORE_VARIANT`` names (``base`` unless set). ``make psi_core-views`` then writes the abstract and one timing model for each corner, each corner in an OpenROAD session of its own, from the stage that ``PSI_CORE_ABSTRACT_SOURCE`` names (``6_final`` unless set, while ``make chip-floorplan`` uses the clock-tree stage). It copies them to the views folder, from which the chip's flow reads them through ``CORE_LEF`` and ``CORE_LIBS``. The chip's flow takes the partition's GDS from the same variant through ``CORE_GDS``.
+
+The timing models are written with the flow's own constraints and parasitics. They carry the partition's clock insertion delays and the setup and hold arcs of the pixel inputs, but no arcs for ``res_data``, ``res_valid`` and ``res_ready``, which are timed against ``res_clk_int``, a clock generated inside the partition. The top's own timing therefore cannot judge the result port, and only the flat timing over both levels does.
+
+The flow's SPEF is one extraction with the kit's RC rules. Sign-off (``make signoff``) extracts the partition again for each corner, with maximum RC at the slow corner and minimum RC at the fast one, and keeps those files and its own final netlist with its results for the flat timing.
+
+Placement and pins
+------------------
+
+The partition is placed unrotated at the centre of the die, with its origin on a 3.36 um grid so that its routing tracks continue those of the top. An 80 um ring channel separates it from the pad cells on every side. The abstract obstructs Metal1 to TopMetal1 over the whole outline, so no signal of the top crosses the partition. The outline is that of the partition's flow settings (``DIE_AREA``), derived in Cobh-PSI plan, Floorplan.
+
+=====================  =====  ======  =====  ============================================================================================================================
+pins                   edge   layer   pitch  order
+=====================  =====  ======  =====  ============================================================================================================================
+pixel port             west   Metal3  15 um  from the south, ``pix_data[0]`` to ``pix_data[15]``, ``pix_valid``, ``pix_clk``, ``pix_packet``, ``pix_data[16]`` to ``pix_data[31]``
+result port            east   Metal3  8 um   from the south, ``res_ready``, ``res_data[0]`` to ``res_data[3]``, ``res_clk``, ``res_valid``, ``res_data[4]`` to ``res_data[7]``
+clock, reset and test  south  Metal2  10 um  from the west, ``core_clk``, ``rst_n``, ``scan_en``, ``test_mode``
+=====================  =====  ======  =====  ============================================================================================================================
+
+The pixel pins are centred between ``u_pm1`` and ``u_pm0``, the result pins between ``u_hl3`` and ``u_uw``, and the south pins between ``u_pm1`` and ``u_hl0``. Each row is in the order of its pads, so the routes from the pads need not cross. The pixel pads of the south and north edges are routed around the partition's corners to its west edge.
+
+Supply
+------
+
+The partition's supply pins ``VDD`` and ``VSS`` are its vertical TopMetal1 straps, 2.2 um wide, which run over its full height. Over the logic they come in pairs on a 50.4 um pitch, and over the turned memories of the east column on a 20 um pitch. The top joins them only on TopMetal1. Its horizontal TopMetal2 straps, 16 um wide, cross the partition with one ``VDD`` and one ``VSS`` strap in each pad pitch and a via at every crossing of a pin of the same net. The straps end on the core ring of ``VDD`` and ``VSS`` in the ring channel, 20 um wide on TopMetal1 and TopMetal2, which is joined to the four ``VDD`` and four ``VSS`` pads. The static IR-drop limit is shared between the levels as given in Cobh-PSI plan, Power.
+
+Clocks and port budgets
+-----------------------
+
+The clocks are those of Cobh-PSI plan, Clocks and resets. The partition's constraints give them these uncertainties in every mode that has them.
+
+===============  ===============================================  ===================  ==================
+clock            source                                           setup uncertainty    hold uncertainty
+===============  ===============================================  ===================  ==================
+``core_clk``     port ``core_clk``                                0.3 ns               0.05 ns
+``pix_clk``      port ``pix_clk``, asynchronous to ``core_clk``   0.3 ns               0.05 ns
+``res_clk_int``  divider inside ``psi_tx``                        0.3 ns               0.05 ns
+``res_clk``      port ``res_clk``, ``res_clk_int`` inverted       0.05 ns              0.05 ns
+===============  ===============================================  ===================  ==================
+
+In ``func`` and ``mbist`` the port budgets count from the clock at the partition's pin, and they are the chip's budgets at its pads.
+
+===========================================  =======================  ==========================================================================
+ports                                        reference                budget at the partition's pins
+===========================================  =======================  ==========================================================================
+``pix_data``, ``pix_valid``, ``pix_packet``  rising ``pix_clk``       valid from 5.0 ns before to 1.5 ns after the edge
+``res_ready``                                rising ``res_clk``       settles 8.0 ns after the edge and changes no earlier than the edge
+``res_data``, ``res_valid``                  falling ``res_clk``      change within 1.5 ns of the falling edge made by the same ``res_clk_int`` edge
+``rst_n``                                    none                     at most 8.695 ns to every flip-flop, no hold check
+===========================================  =======================  ==========================================================================
+
+In ``shift`` the budgets count from the mean arrival of ``core_clk`` at the partition's registers. The inputs ``pix_data``, ``pix_valid``, ``pix_packet``, ``res_ready`` and ``scan_en`` change between 1.5 ns and 5.0 ns after the rising edge, and the outputs ``res_data``, ``res_valid`` and ``res_clk`` settle within 35 ns of it. Every input is driven by a ``sg13g2_buf_4``, and every result pin carries 0.06 pF, the pad's input and the channel wiring, since the 8 pF board load is on the pads. Timing is derated by 5% early and late on cells and nets.
+
+The timing models carry the partition's insertion delay of ``core_clk`` and ``pix_clk``, to which the top adds its pad and route. The limits on insertion delay and skew over both levels are in Cobh-PSI requirements, Targets.
+
+Reset, modes and case analysis
+------------------------------
+
+``rst_n`` reaches the partition's pin from its pad with no synchroniser and no buffer tree of the top's. The partition releases it through one ``psi_reset_sync`` in each clock domain, and its minimum length is in Cobh-PSI interface, Resets. In test mode it reaches every flip-flop's reset directly (Cobh-PSI production test, Resets).
+
+=========  =====================================================  =======================  ==================================================================
+mode       partition constraints                                  chip constraints         case analysis
+=========  =====================================================  =======================  ==================================================================
+``func``   ``psi_core_func.sdc``                                  ``psi_chip_func.sdc``    ``test_mode`` = 0, ``scan_en`` = 0
+``shift``  ``psi_core_shift.sdc``                                 ``psi_chip_shift.sdc``   ``test_mode`` = 1, ``scan_en`` free, ``core_clk`` at 40 ns alone
+``mbist``  ``psi_core_func.sdc``, then ``psi_core_mbist.sdc``     ``psi_chip_func.sdc``    as ``func``, and the memory test controller's active flag at 1
+=========  =====================================================  =======================  ==================================================================
+
+``scan_en`` free in ``shift`` times shift and capture together. At the chip, ``mbist`` is timed with the functional constraints, because the controller's flag is inside the partition. The flow builds the partition with a constraint set of its own (``psi_core_flow.sdc``), in which ``test_mode`` and ``scan_en`` are free so that repair covers the shift paths too. The flow's SDC output and the timing models come from that set, which is not a sign-off mode.
+
+Result port at the chip pins
+----------------------------
+
+At the chip, ``res_clk`` is a generated clock on its pad, ``core_clk`` divided by two and inverted. ``res_data`` and ``res_valid`` change within 1.5 ns of its falling edge into 8 pF, and ``res_ready`` settles 8.0 ns after its rising edge. Data and forwarded clock leave the partition on neighbouring pins through the same cell types and reach the board through ``sg13g2_IOPadOut16mA`` pads, the clock's among the data pads. The window at the pads is therefore the window at the partition's pins, less any difference between the top's route and pad for ``res_clk`` and those for each output. The 8 pF board load is beyond the output pad's Liberty limit, so the chip's sign-off configuration holds the pad's outer pin to the range of its delay tables, with the reason.
+
+The pixel inputs take the chip's window at the partition's pins as well. Their pads are all of one type, so a route from a pad that is longer for the data than for ``pix_clk`` comes off the setup slack of the pixel inputs and a shorter one off their hold slack. The top's sign-off judges this through the arcs of the timing models.
+
+What the top provides
+---------------------
+
+* The 80 um ring channel on every side of the partition, with the core ring, the rows of fill cells and all signal routes on Metal2 to Metal5.
+* An antenna diode (``sg13g2_antennanp``) outside the partition beside each of its input pins, and one beside each pad input that a partition output drives. The partition's abstract and the pads' views carry no antenna areas, so neither the top's router nor its antenna check sees the gates at the ends of these routes. The chip's flow places the diodes before global routing.
+* Routes of equal length and layers from the partition's pins to the pads of ``res_data[7:0]``, ``res_valid`` and ``res_clk``. The ten pads spread over a far longer stretch of the east edge than the ten pins, so the routes to the outer pads set the length of the rest.
+* The TopMetal2 straps across the partition and the core ring described under Supply.
+
+Open items
+----------
+
+The open items of both levels, each with its best figure and its cause, stand in the sign-off pending list (``signoff/pending``). The figures measured so far are in the README's table of targets.

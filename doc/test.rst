@@ -1,0 +1,133 @@
+Cobh-PSI production test
+========================
+
+``psi_chip`` is tested in two parts. A scan test covers the standard-cell logic of ``psi_core`` through eight scan chains at 25 MHz. A memory test runs March C- over the seven SRAMs at the core clock of 115 MHz, and it is started and read back in-band, by configuration packets on the pixel port and reply records on the result port. Both parts use only the functional pads and ``scan_en`` and ``test_mode``. Pad numbers are those of Cobh-PSI pads, Pad list.
+
+Scan test
+---------
+
+Chains
+~~~~~~
+
+Every flip-flop of ``psi_core`` is a scan flip-flop, and ``scan_en`` drives the scan enable of each one. The flow stitches eight chains after global placement, in the order of placement. It sorts the flip-flops by height and splits them into eight bands of equal count, so chain 0 takes the southernmost band and chain 7 the northernmost. Within its band a chain runs from west to east in columns 40 um wide, up one column and down the next. No chain ends on the first stage of a synchroniser, whose output may be metastable.
+
+Chain i starts at ``pix_data[i]`` and ends at the ``test_mode`` multiplexer that drives ``res_data[i]``. The seven SRAMs and the latches inside the clock gates are in no chain.
+
+=====  ========================  ========================  ==========
+chain  scan in                   scan out                  flip-flops
+=====  ========================  ========================  ==========
+0      ``pix_data[0]``, pad 25   ``res_data[0]``, pad 38
+1      ``pix_data[1]``, pad 24   ``res_data[1]``, pad 39
+2      ``pix_data[2]``, pad 23   ``res_data[2]``, pad 40
+3      ``pix_data[3]``, pad 22   ``res_data[3]``, pad 41
+4      ``pix_data[4]``, pad 21   ``res_data[4]``, pad 44
+5      ``pix_data[5]``, pad 20   ``res_data[5]``, pad 45
+6      ``pix_data[6]``, pad 19   ``res_data[6]``, pad 46
+7      ``pix_data[7]``, pad 18   ``res_data[7]``, pad 47
+=====  ========================  ========================  ==========
+
+The flow writes the length, the ends and the first and last flip-flop of each chain to its chain report (``scan_chains.rpt``) when it stitches the chains. The later steps add no flip-flop to a chain and change no chain's order. The lengths above are those of that report for the routed partition. The bands hold equal numbers of flip-flops, so the chains differ in length by at most one flip-flop.
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` at 1 puts every flip-flop on the rising edge of ``core_clk`` and under the direct control of ``rst_n``. The clock multiplexers are ``u_pix_clk_mux`` for the pixel clock and ``u_tx.u_res_clk_mux`` and ``u_tx.u_res_clkn_mux`` for the two phases of the result clock. The test enable of every clock gate is ``scan_en`` or ``test_mode``, so the gates stay open in capture as well as in shift.
+
+=========================  =======================================================  =================================
+element                    ``test_mode`` = 0                                        ``test_mode`` = 1
+=========================  =======================================================  =================================
+clock multiplexers         ``pix_clk``, ``res_clk_int`` and its complement          ``core_clk``
+clock gates                open while their unit works                              held open
+reset synchronisers        release ``rst_n`` after two cycles of their clock        pass ``rst_n`` straight through
+soft resets                pulses of 16 core cycles started through ``CONTROL``     held off
+``res_data[7:0]``          result bytes                                             last flip-flop of chains 0 to 7
+``res_valid``              result beat present                                      0
+``res_clk``                forwarded result clock                                   ``core_clk``
+=========================  =======================================================  =================================
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+Shift and capture both run at 25 MHz, a 40 ns period of ``core_clk``, at which the ``shift`` mode times them. The capture is therefore not at speed. At the pins, the tester drives the pattern inputs and ``scan_en`` between 8.0 ns and 20.0 ns after each rising edge of ``core_clk``, near the middle of the cycle, because the clock reaches the flip-flops about 3 ns after the pin. ``res_data[7:0]`` is strobed in the last 5.0 ns before the next rising edge.
+
+=========================================================================  ==============================  ==============================
+pin                                                                        shift                           capture
+=========================================================================  ==============================  ==============================
+``test_mode``                                                              1                               1
+``scan_en``                                                                1                               0
+``rst_n``                                                                  1                               1
+``core_clk``                                                               one pulse a bit                 one pulse
+``pix_clk``                                                                0                               0
+``pix_data[7:0]``                                                          scan inputs of chains 0 to 7    pattern
+``pix_data[31:8]``, ``pix_valid``, ``pix_packet``, ``res_ready``           pattern                         pattern
+``res_data[7:0]``                                                          scan outputs of chains 0 to 7   scan outputs of chains 0 to 7
+``res_valid``                                                              0                               0
+``res_clk``                                                                follows ``core_clk``            follows ``core_clk``
+=========================================================================  ==============================  ==============================
+
+The last flip-flop of every chain is visible on ``res_data`` before the first shift edge, so the unload of one pattern overlaps the load of the next. A load takes as many shift cycles as the longest chain has flip-flops, and a shorter chain takes its padding bits first.
+
+Resets
+~~~~~~
+
+In test mode ``rst_n`` is the asynchronous reset of every flip-flop that has one, with no synchroniser between, so it is held at 1 through every shift and capture cycle. A pattern may test the reset network by loading the chains, lowering and raising ``rst_n`` with ``core_clk`` stopped, and unloading the reset values. Its paths are bounded to 8.695 ns but not timed against ``core_clk`` in test mode, so ``rst_n`` changes only while ``core_clk`` is stopped, at least one 40 ns period before the next rising edge. No soft reset can start in test mode, whatever the chains hold.
+
+``test_mode`` changes only while ``rst_n`` is 0. Every flip-flop with a reset is then held by both of its reset sources while the clock and reset multiplexers switch. After the scan test the chip is reset with ``test_mode`` at 0 (Cobh-PSI interface, Resets) before the memory test or functional use.
+
+Memories during scan
+~~~~~~~~~~~~~~~~~~~~
+
+The macros are in no chain, but their clocks run in test mode and their inputs come from scan flip-flops. While the chains shift, the macros are therefore read, written and switched between their functional and BIST ports by the shifted data, without the idle cycle that the datasheet asks around a change of ``A_BIST_EN``, and their contents are lost. In capture, the flip-flops beside the macros take ``A_DOUT``, which a pattern generator without a model of the macros must treat as unknown.
+
+Memory test
+-----------
+
+Algorithm and duration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``psi_mbist`` tests all seven macros in parallel through their BIST ports, at the core clock. It runs March C- with a solid and a column-stripe background over the 512 words of every macro (Cobh-PSI plan, Memory test and scan), 10,240 operations at one a core cycle. Each read is compared with the expected background at the flip-flops that capture the macro's read data in functional use, so the functional read path from ``A_DOUT`` is tested at speed. A wrong bit in any word sets that macro's fail flag for the rest of the test.
+
+The controller takes 4 core cycles before the first operation and 8 after the last to change ``A_BIST_EN`` with both memory enables low. ``STATUS.mbist_busy`` is therefore 1 for 10,252 core cycles, 89.1 us at 115 MHz, within the bounds of Cobh-PSI interface, Memory test.
+
+The test addresses, writes and reads the macros through their BIST ports and takes the read data through the functional read data path. The functional address, data and enable pins of the macros are exercised by neither the memory test nor the scan test, only by functional operation such as lines of pixels through the pixel port.
+
+Procedure
+~~~~~~~~~
+
+The memory test runs in functional use, with ``test_mode`` and ``scan_en`` at 0 and ``core_clk`` at 115 MHz. ``pix_clk`` must run as well (at most 100 MHz), because packet words enter the chip through the receiver's pixel clock domain. ``res_ready`` is held at 1, so that every reply leaves at once. The packet and reply formats are those of Cobh-PSI interface, Packets and Reply record.
+
+1. Reset the chip with ``rst_n`` for at least the length given in Cobh-PSI interface, Resets, with both clocks running.
+2. Once the reset has been released, send the packet word ``0x10010004`` in one beat with ``pix_valid`` and ``pix_packet`` at 1. It writes ``CONTROL`` with ``mbist_start`` set. No pixel beat is sent between the reset and the start, so the start is accepted.
+3. Wait at least 10,400 core cycles, or poll ``STATUS``. Packets are served while the test runs.
+4. Send the three read packets of the table below. Each is answered by a six-beat reply record on ``res_data``, in the order of the reads.
+
+==============  ===========  ================================================================================
+register        read packet  passing die
+==============  ===========  ================================================================================
+``STATUS``      0x21020000   bits 3 to 0 read 0110 (``mbist_refused`` 0, ``mbist_pass`` 1, ``mbist_done`` 1, ``mbist_busy`` 0)
+``MBIST_FAIL``  0x22030000   0x0000
+``MBIST_ADDR``  0x23040000   not compared
+==============  ===========  ================================================================================
+
+The read packets carry the tags 1, 2 and 3. The other bits of ``STATUS`` depend on the traffic at the pixel port and are not compared. A die fails the memory test when ``STATUS`` bits 3 to 0 or ``MBIST_FAIL`` differ from the table.
+
+After the test the receiver is unaligned and the next line is the first line of a frame, so functional use may follow without a reset. To repeat the test, ``STATUS.mbist_done`` is first cleared by the packet word ``0x10020002``.
+
+Fail bits
+~~~~~~~~~
+
+``MBIST_FAIL`` has one bit for each macro.
+
+===  ============  ===================================  ===============  ===========================
+bit  instance      macro                                unit             place in ``psi_core``
+===  ============  ===================================  ===============  ===========================
+0    ``u_pm0``     ``RM_IHPSG13_1P_512x64_c2_bm_bist``  ``psi_quality``  north edge, west
+1    ``u_pm1``     ``RM_IHPSG13_1P_512x64_c2_bm_bist``  ``psi_quality``  south edge, west
+2    ``u_uw``      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  ``psi_unwrap``   north edge, east
+3    ``u_hl0``     ``RM_IHPSG13_1P_512x32_c2_bm_bist``  ``psi_filter``   south edge, east
+4    ``u_hl1``     ``RM_IHPSG13_1P_512x32_c2_bm_bist``  ``psi_filter``   east edge, south
+5    ``u_hl2``     ``RM_IHPSG13_1P_512x32_c2_bm_bist``  ``psi_filter``   east edge, middle
+6    ``u_hl3``     ``RM_IHPSG13_1P_512x32_c2_bm_bist``  ``psi_filter``   east edge, north
+===  ============  ===================================  ===============  ===========================
+
+``MBIST_ADDR`` holds the word address of the first failing read in time in any macro. All macros step through the same addresses together, so that address belongs to at least one of the macros whose bits are set, and the first failure of another macro later in the test leaves no address.
