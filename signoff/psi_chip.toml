@@ -1,10 +1,15 @@
 include = "signoff/psi_chip.limits.toml"
 design = "design.json"
 
+# flow variants under build, for trial runs
+[vars]
+chip_variant = "base"
+core_variant = "base"
+
 [files]
-synth = "build/psi_chip/results/ihp-sg13g2/psi_chip/base/1_2_yosys.v"
-odb = "build/psi_chip/results/ihp-sg13g2/psi_chip/base/6_final.odb"
-gds = "build/psi_chip/results/ihp-sg13g2/psi_chip/base/6_final.gds"
+synth = "build/psi_chip/results/ihp-sg13g2/psi_chip/$chip_variant/1_2_yosys.v"
+odb = "build/psi_chip/results/ihp-sg13g2/psi_chip/$chip_variant/6_final.odb"
+gds = "build/psi_chip/results/ihp-sg13g2/psi_chip/$chip_variant/6_final.gds"
 
 # clocks and port budgets that the locked limits leave open
 [[timing.clock]]
@@ -20,7 +25,7 @@ uncertainty_ns = [0.05, 0.05]
 [[timing.port]]
 name = ["pix_data*", "pix_valid", "pix_packet", "res_ready", "scan_en"]
 modes = ["shift"]
-input_ns = [1.5, 5.0]
+input_ns = [8.0, 20.0]
 
 [[timing.port]]
 name = ["res_data*", "res_valid", "res_clk"]
@@ -57,7 +62,7 @@ sdc = ["flow/psi_chip/constraints/psi_chip_func.sdc"]
 [[macro]]
 name = "psi_core"
 lef = "build/psi_core/views/psi_core.lef"
-gds = "build/psi_core/results/ihp-sg13g2/psi_core/base/6_final.gds"
+gds = "build/psi_core/results/ihp-sg13g2/psi_core/$core_variant/6_final.gds"
 lib = { slow = "build/psi_core/views/psi_core_slow.lib", typical = "build/psi_core/views/psi_core_typ.lib", fast = "build/psi_core/views/psi_core_fast.lib" }
 
 [[macro]]

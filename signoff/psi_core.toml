@@ -1,10 +1,14 @@
 include = "signoff/psi_core.limits.toml"
 design = "designs/psi_core.json"
 
+# flow variant under build/psi_core, for trial runs
+[vars]
+core_variant = "base"
+
 [files]
-synth = "build/psi_core/results/ihp-sg13g2/psi_core/base/1_2_yosys.v"
-odb = "build/psi_core/results/ihp-sg13g2/psi_core/base/6_final.odb"
-gds = "build/psi_core/results/ihp-sg13g2/psi_core/base/6_final.gds"
+synth = "build/psi_core/results/ihp-sg13g2/psi_core/$core_variant/1_2_yosys.v"
+odb = "build/psi_core/results/ihp-sg13g2/psi_core/$core_variant/6_final.odb"
+gds = "build/psi_core/results/ihp-sg13g2/psi_core/$core_variant/6_final.gds"
 
 # pad views, for the pads of psi_chip around the partition in the bench
 [[corner]]

@@ -22,10 +22,12 @@ set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 8.0 [get_ports {res_data[*] res_valid res_clk}]
 
-# tester inputs, the pixel port's window applied to core_clk at the pins
+# tester inputs, driven from 8.0 to 20.0 ns after the rising edge of core_clk at the pins
+# The clock reaches the partition's flip-flops about 3 ns after the pin, so inputs that change early in the
+# 40 ns shift cycle would race the clock, and the tester drives them near the middle of the cycle instead.
 set tester_inputs [get_ports {pix_data[*] pix_valid pix_packet res_ready scan_en}]
-set_input_delay -clock core_clk -max 5.0 $tester_inputs
-set_input_delay -clock core_clk -min 1.5 $tester_inputs
+set_input_delay -clock core_clk -max 20.0 $tester_inputs
+set_input_delay -clock core_clk -min 8.0 $tester_inputs
 
 # tester outputs, the chain ends are strobed 5.0 ns before the next rising edge
 set tester_outputs [get_ports {res_data[*] res_valid res_clk}]
