@@ -22,7 +22,7 @@ proc box_um { box } {
 
 # targets from the plan
 set utilization_target 52.0
-set utilization_tolerance 5.0
+set utilization_tolerance 2.0
 set macro_spacing 40.0
 set flush_tolerance 0.5
 set scan_chains 8

@@ -47,10 +47,11 @@ export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg
   sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA
 
 # floorplan
-# about 1,640 um square, in whole sites (0.48 um) and rows (3.78 um), so that the memories are flush
-# with the core and the die edge alike
-export DIE_AREA = 0 0 1640.16 1640.52
-export CORE_AREA = 0 0 1640.16 1640.52
+# the outline frozen with the RTL: 52% utilization of cells after placement repair and memories
+# (709,472 and 769,187 um2), in whole sites (0.48 um) and rows (3.78 um), so that the memories
+# are flush with the core and the die edge alike
+export DIE_AREA = 0 0 1686.24 1685.88
+export CORE_AREA = 0 0 1686.24 1685.88
 export MAKE_TRACKS = $(PSI_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(PSI_FLOW)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
@@ -74,15 +75,21 @@ export PSI_SCAN_CHAINS = 8
 # clock tree
 # the kit's fanout limit of 8 binds the tree too, at the leaves and along the root
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# at 200 um the root carries fewer repeaters, which took 0.25 ns off the insertion delay at 100 um
+export CTS_BUF_DISTANCE = 200
 # port budgets count from the built tree, so timing is repaired in the hook, after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PSI_FLOW)/post_cts.tcl
+# memories clocked this far ahead of the flip-flops behind the same gate, in ns
+export PSI_MACRO_CLOCK_LEAD = 0.4
 # a hold margin of 30 ps left nothing at sign-off on this kit
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# last hold repair on the routed database with extracted parasitics
+export POST_DETAIL_ROUTE_TCL = $(PSI_FLOW)/eco_hold.tcl
+export PSI_ECO_HOLD_MARGIN = 0.1
 # decap cells go in ahead of detailed routing, so the fillers are plain
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

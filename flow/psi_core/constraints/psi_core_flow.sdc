@@ -57,6 +57,15 @@ set_output_delay -clock res_clk -clock_fall -min 1.5 $result_outputs
 set_multicycle_path -setup 0 -from [get_clocks res_clk_int] -to $result_outputs
 set_multicycle_path -hold -1 -from [get_clocks res_clk_int] -to $result_outputs
 
+# result port hold in the flow
+# With both corners in one session, res_clk_int and res_clk take the slow corner's latency up to the
+# divider at the fast corner too (run r05: ready_sample read -0.58 ns of hold at the fast corner, which
+# timed alone has about +0.7 ns). Hold repair then put 3.8 ns of delay cells on res_ready and broke its
+# setup at the chip pins, so the flow leaves hold at these ports alone. Sign-off and the flat timing
+# time them one corner at a time.
+set_false_path -hold -from [get_ports res_ready]
+set_false_path -hold -to [get_ports {res_data[*] res_valid}]
+
 # test-mode clocking of the result port
 # core_clk reaches the result registers only through the test_mode multiplexers, and res_clk exists only with test_mode = 0
 set_false_path -from [get_clocks core_clk] -to [get_clocks res_clk]

@@ -1,0 +1,106 @@
+# hold repair on the routed partition
+# Hold at the memories' write inputs moved by up to 0.8 ns between the clock tree's estimate and the
+# routed extraction (run r05), and the memories ask for 0.875 ns of hold time at the slow corner, so
+# the last hold repair runs here on extracted parasitics and only its own nets are routed again.
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+report_worst_slack -min -digits 3
+
+# delay cells in front of each endpoint that misses hold, enough for the fast corner, where a cell is
+# quickest, and only where setup can pay for them at the slow corner
+set margin $::env(PSI_ECO_HOLD_MARGIN)
+set fast_delay 0.3
+set slow_delay 1.0
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# the routed wires fill some global-routing cells beyond their estimate, so the patch may route through congestion
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental -allow_congestion
+
+set endpoints [get_pins -hierarchical {*/A_DIN* */A_ADDR* */A_BM* */A_MEN */A_WEN */A_REN */D */SCD */SCE}]
+set repaired 0
+set skipped 0
+foreach pin $endpoints {
+  set hold [get_property $pin slack_min]
+  if { $hold == "INF" || $hold >= $margin } {
+    continue
+  }
+  set cells [expr { int(ceil(($margin - $hold) / $fast_delay)) }]
+  set setup [get_property $pin slack_max]
+  if { $setup != "INF" && $setup < $cells * $slow_delay + 0.3 } {
+    puts [format "hold %.3f ns at %s left, setup %.3f ns cannot pay for %d cells" $hold [get_full_name $pin] $setup $cells]
+    incr skipped
+    continue
+  }
+
+  # the routed net is taken apart first, since insert_buffer bends the wires of a routed net
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  set tag [regsub -all {[^A-Za-z0-9]} [get_full_name $pin] _]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for { set cell 0 } { $cell < $cells } { incr cell } {
+    set wire [[$iterm getNet] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
+      -buffer_name eco_hold_${cell}_$tag -net_name eco_hold_net_${cell}_$tag
+  }
+  incr repaired
+}
+puts "hold repair: $repaired endpoints, $skipped left for lack of setup slack"
+
+# new cells are placed around the routed ones, which stay where they are
+set added {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend added $inst
+  }
+}
+if { [llength $added] } {
+  detailed_placement
+}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+puts "hold repair added [llength $added] cells"
+
+# the nets of the new cells are routed again
+if { [llength $added] } {
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 } {
+        set wire [$net getWire]
+        if { $wire != "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+if { [llength $added] } {
+  detailed_route {*}$::all_args
+  check_antennas
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
