@@ -11,7 +11,7 @@ CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl 
 CHIP_INPUTS = $(CORE_INPUTS) $(sort $(wildcard flow/psi_chip/*.tcl flow/psi_chip/*.mk flow/psi_chip/*.tsv flow/psi_chip/constraints/*.sdc))
 
 .PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
-  reset-x scan-chains scan-shift current-density flat-timing keep-core synth place cts route final chip-floorplan signoff clean
+  reset-x scan-chains scan-shift current-density flat-timing idle-power keep-core synth place cts route final chip-floorplan signoff clean
 
 # reference model and its cases
 model:
@@ -113,6 +113,10 @@ current-density:
 	  --cells $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 	python3 flow/check_current_density.py $(CHIP_SIGNOFF_OUT) $(PLATFORM_LEF)/sg13g2_tech.lef \
 	  --cells $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef build/psi_core/views/psi_core.lef
+
+# idle standard-cell power against full load, from the workload's windows on the final netlist
+idle-power:
+	PSI_CORE_RESULTS=$(PSI_CORE_RESULTS) scripts/idle_power.sh
 
 # flat timing across both levels, from their routed databases, one sta session a corner
 FLAT_TIMING = build/flat_timing
