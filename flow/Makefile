@@ -61,21 +61,64 @@ psi_core-views:
 	  cp $(PSI_CORE_RESULTS)/psi_core_$$corner.lib $(PSI_CORE_VIEWS)/; \
 	done
 	cp $(PSI_CORE_RESULTS)/psi_core.lef $(PSI_CORE_VIEWS)/
+	tclsh $(PSI_CORE_ROOT)/flow/psi_core/abstract_fix.tcl $(PSI_CORE_VIEWS)/psi_core.lef 0.1807
 
 # chip, from the partition's views
 PSI_CHIP_WORK ?= $(PSI_CORE_ROOT)/build/psi_chip
-PSI_CHIP_RESULTS = $(PSI_CHIP_WORK)/results/ihp-sg13g2/psi_chip/base
+PSI_CHIP_VARIANT ?= base
+PSI_CHIP_RESULTS = $(PSI_CHIP_WORK)/results/ihp-sg13g2/psi_chip/$(PSI_CHIP_VARIANT)
 PSI_CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(PSI_CORE_ROOT)/flow/psi_chip/config.mk WORK_HOME=$(PSI_CHIP_WORK)
+  DESIGN_CONFIG=$(PSI_CORE_ROOT)/flow/psi_chip/config.mk WORK_HOME=$(PSI_CHIP_WORK) \
+  FLOW_VARIANT=$(PSI_CHIP_VARIANT) PSI_CORE_VARIANT=$(PSI_CORE_VARIANT)
 
+.PHONY: psi_chip-cts psi_chip-gds psi_chip-check-routes psi_chip-image psi_chip-clean
+
+# each stage runs again from the results of the one before
 psi_chip-floorplan:
+	$(PSI_CHIP_ORFS) clean_floorplan
 	$(PSI_CHIP_ORFS) floorplan
 
 psi_chip-place:
+	$(PSI_CHIP_ORFS) clean_place
 	$(PSI_CHIP_ORFS) place
 
+psi_chip-cts:
+	$(PSI_CHIP_ORFS) clean_cts
+	$(PSI_CHIP_ORFS) cts
+
 psi_chip-route:
+	$(PSI_CHIP_ORFS) clean_route
 	$(PSI_CHIP_ORFS) route
 
 psi_chip-finish:
+	$(PSI_CHIP_ORFS) clean_finish
 	$(PSI_CHIP_ORFS) finish
+
+# seal ring and fill on the merged layout: the kit's seal ring and TopMetal fill, then Activ, GatPoly and
+# Metal1 to Metal5 fill of the project's own; 6_final.gds is the sealed and filled chip
+PSI_KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+PSI_KIT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PSI_KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(PSI_KIT_KLAYOUT)/tech/scripts
+
+psi_chip-gds:
+	die=$$(awk '$$1 == "DIEAREA" { print $$7 / 1000; exit }' $(PSI_CHIP_RESULTS)/6_final.def); \
+	$(PSI_KIT_RUN)/sealring.py -rd width=$$die -rd height=$$die \
+	  -rd input=$(PSI_CHIP_RESULTS)/6_1_merged.gds -rd output=$(PSI_CHIP_RESULTS)/6_2_sealed.gds
+	$(PSI_KIT_RUN)/filler.py -rd no_activ -rd no_metal \
+	  -rd output_file=$(PSI_CHIP_RESULTS)/6_3_topmetal_fill.gds $(PSI_CHIP_RESULTS)/6_2_sealed.gds
+	klayout -b -r $(PSI_CORE_ROOT)/flow/psi_chip/fill.py -rd top_cell=psi_chip \
+	  -rd input=$(PSI_CHIP_RESULTS)/6_3_topmetal_fill.gds -rd output=$(PSI_CHIP_RESULTS)/6_final.gds
+
+# length and wire delay of the result port's routes, with the flow's views and the final parasitics
+psi_chip-check-routes:
+	$(PSI_CHIP_ORFS) --eval='psi-check: ; $$(OPENROAD_EXE) -python -no_splash $(PSI_CORE_ROOT)/flow/psi_chip/check_result_routes.py' \
+	  PSI_CHECK_ODB=$(PSI_CHIP_RESULTS)/6_final.odb PSI_CHECK_SPEF=$(PSI_CHIP_RESULTS)/6_final.spef psi-check
+
+# picture of the sealed and filled chip
+psi_chip-image:
+	klayout -zz -r $(PSI_CORE_ROOT)/flow/psi_chip/chip_image.py \
+	  -rd input=$(PSI_CHIP_RESULTS)/6_final.gds -rd image=$(PSI_CHIP_WORK)/psi_chip.png
+
+psi_chip-clean:
+	rm -rf $(PSI_CHIP_RESULTS) $(PSI_CHIP_WORK)/logs/ihp-sg13g2/psi_chip/$(PSI_CHIP_VARIANT) \
+	  $(PSI_CHIP_WORK)/objects/ihp-sg13g2/psi_chip/$(PSI_CHIP_VARIANT) \
+	  $(PSI_CHIP_WORK)/reports/ihp-sg13g2/psi_chip/$(PSI_CHIP_VARIANT)

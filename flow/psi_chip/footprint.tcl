@@ -10,7 +10,7 @@ make_fake_io_site -name IOLibCSite -width 180 -height 180
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset 140
 
 # signal and supply pads
-# Sixteen 80 um pads a side on a 112 um pitch leave 32 um between pads and 20 um to each corner cell.
+# 80 um pads on a 112 um pitch leave 32 um between pads, and each edge's row is centred between its corner cells.
 set pad_pitch $::env(PAD_PITCH)
 set first_pad $::env(FIRST_PAD)
 set table [open [file join [file dirname [info script]] pads.tsv]]
@@ -32,3 +32,23 @@ connect_by_abutment
 # bond pads
 place_bondpad -bond bondpad_70x70 pad_* -offset {5.0 -70.0}
 remove_io_rows
+
+# chip ports on the bond pads' Metal5, since signals keep to Metal1 to Metal5; supply ports stay on TopMetal2
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $metal5 {*}$box
+    }
+    $bpin setPlacementStatus FIRM
+  }
+}

@@ -1,0 +1,68 @@
+import sys
+
+import pya
+
+# input, output and top cell from klayout -rd
+layout = pya.Layout()
+layout.read(input)
+top = layout.cell(top_cell)
+if top is None:
+    sys.exit(f"fill: no cell {top_cell} in {input}")
+
+
+def um(value):
+    return round(value / layout.dbu)
+
+
+def fill_cell(name, layer, datatype, width, height, offset=0.0):
+    cell = layout.create_cell(name)
+    cell.shapes(layout.layer(layer, datatype)).insert(pya.Box(um(offset), 0, um(offset + width), um(height)))
+    return cell
+
+
+# fill inside the seal ring, on the kit's filler datatype, as cells placed in the top cell
+seal_ring = pya.Region(top.begin_shapes_rec(layout.layer(39, 0)))
+if seal_ring.is_empty():
+    sys.exit(f"fill: no seal ring (EdgeSeal) in {input}")
+inside = seal_ring.holes() - seal_ring.sized(um(2.0))
+
+# Activ and GatPoly fill only where no instance of the design lies, 2 um clear of its outline,
+# so that no device layer is drawn over a cell
+cells = pya.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if not (name.startswith("VIA_") or name.startswith("sealring") or name.endswith("_FILL_CELL")):
+        cells.insert(instance.bbox())
+cells.merge()
+device_area = inside - cells.sized(um(2.0))
+
+# Activ squares with GatPoly bars across them, as in the kit's own fill; each bar overhangs its square by
+# 0.2 um on either side (GFil.j asks 0.18), and bars stand 0.8 um apart (GFil.c)
+activ = fill_cell("Activ_FILL_CELL", 1, 22, 3.8, 4.0, 0.2)
+top.fill_region(device_area, activ.cell_index(), pya.Box(0, 0, um(5.0), um(5.0)), pya.Point(0, 0))
+gatpoly = fill_cell("GatPoly_FILL_CELL", 5, 22, 4.2, 1.4)
+top.fill_region(device_area, gatpoly.cell_index(), pya.Box(0, 0, um(5.0), um(2.2)), pya.Point(0, 0))
+print(f"fill: Activ and GatPoly in {device_area.area() * layout.dbu ** 2 / 1e6:.3f} mm2 outside the cells")
+
+# Metal1 to Metal5 fill over the whole die, 0.42 um clear of the layer's own shapes, at least 1 um wide.
+# Bars along the preferred direction go first, the widest first, then smaller pieces in what is left,
+# each with its own origin, so that the gaps between the partition's wires fill as well; the partition's
+# centre needs this to reach the 25% local minimum on Metal2. Metal4 and Metal5 fill keeps 1 um between
+# pieces, or the open channel and pad ring would take them past the 60% global maximum.
+clearance = um(0.42)
+for number, gds_layer, vertical, spacing in ((1, 8, False, 0.42), (2, 10, True, 0.42), (3, 30, False, 0.42),
+                                             (4, 50, True, 1.0), (5, 67, False, 1.0)):
+    metal = pya.Region(top.begin_shapes_rec(layout.layer(gds_layer, 0)))
+    metal.merge()
+    remaining = inside - metal.sized(clearance)
+    for across, along in ((1.2, 4.0), (1.0, 4.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)):
+        width, height = (across, along) if vertical else (along, across)
+        cell = fill_cell(f"Metal{number}_{round(width * 10)}x{round(height * 10)}_FILL_CELL", gds_layer, 22, width, height)
+        left = pya.Region()
+        footprint = pya.Box(0, 0, um(width + spacing), um(height + spacing))
+        top.fill_region(remaining, cell.cell_index(), footprint, None, left, pya.Vector(), None)
+        remaining = left
+    print(f"fill: Metal{number} done")
+
+layout.write(output)
+print(f"fill: {output} written")
