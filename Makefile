@@ -11,7 +11,7 @@ CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl 
 CHIP_INPUTS = $(CORE_INPUTS) $(sort $(wildcard flow/psi_chip/*.tcl flow/psi_chip/*.mk flow/psi_chip/*.tsv flow/psi_chip/constraints/*.sdc))
 
 .PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
-  reset-x scan-chains scan-shift current-density flat-timing idle-power keep-core synth place cts route final chip-floorplan signoff clean
+  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc keep-core synth place cts route final chip-floorplan signoff clean
 
 # reference model and its cases
 model:
@@ -137,8 +137,35 @@ flat-timing:
 	done; \
 	exit $$status
 
-signoff: final
-	signoff run signoff/psi_core.toml -j $(SIGNOFF_CORES)
+# utilization and outline of the placed partition
+utilization:
+	$(MAKE) psi_core-check-floorplan PSI_CORE_CHECK_ODB=$(PSI_CORE_RESULTS)/3_place.odb
+
+# the partition's views, then the chip around them to its sealed and filled GDS
+views: final
+	$(MAKE) psi_core-views
+
+chip: views
+	$(MAKE) psi_chip-floorplan psi_chip-place psi_chip-cts psi_chip-route psi_chip-finish psi_chip-gds \
+	  psi_chip-image psi_chip-check-routes
+
+# pad list and bond diagram in doc/, from the chip's floorplan
+pads-doc:
+	PAD_DATABASE=$(PSI_CHIP_RESULTS)/2_floorplan.odb PAD_DOCUMENT=doc/pads.rst openroad -exit -no_init flow/psi_chip/pad_list.tcl
+	floorplan="$$(tclsh flow/psi_chip/die_area.tcl $(PSI_CORE_VIEWS)/psi_core.lef flow/psi_chip/pads.tsv 112)" && set -- $$floorplan && \
+	  $(PYTHON_EXE) flow/psi_chip/bond_diagram.py --die-area "0 0 $$1 $$1" --pad-pitch 112 --first-pad $$6
+
+# every level through sign-off, then the project's own checks; each runs whatever failed before it
+PROJECT_CHECKS = reset-x scan-shift sram-check utilization flat-timing idle-power current-density
+
+signoff: chip
+	status=0; \
+	signoff run signoff/psi_core.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/psi_chip.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) $$check || { echo "project check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/psi_core build/psi_chip build/signoff

@@ -1,11 +1,11 @@
 Cobh-PSI pads
 =============
 
-The die of ``psi_chip`` is 2,440 by 2,440 um and carries 64 pads, 16 on each edge. Each pad is an 80 by 180 um cell of the kit's I/O library, placed on a 112 um pitch with a 70 by 70 um bond pad on its outer side and 70 um from the bond pad to the die edge for the seal ring. Corner cells fill the corners, and I/O filler cells fill the 32 um between pads and the 20 um next to each corner, so the core and I/O supply rails of the pad cells run without a break around the die.
+The die of ``psi_chip`` is 2,490 by 2,490 um and carries 64 pads, 16 on each edge. Each pad is an 80 by 180 um cell of the kit's I/O library, placed on a 112 um pitch with a 70 by 70 um bond pad on its outer side and 70 um from the bond pad to the die edge for the seal ring. Corner cells fill the corners, and I/O filler cells fill the 32 um between pads and the 45 um next to each corner, so the core and I/O supply rails of the pad cells run without a break around the die.
 
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, which drive the 8 pF board load. Four ``sg13g2_IOPadVdd`` and four ``sg13g2_IOPadVss`` pads, one of each on every edge, feed the core ring, and three ``sg13g2_IOPadIOVdd`` and three ``sg13g2_IOPadIOVss`` pads supply the pad drivers. The partition ``psi_core`` sits in the centre of the die, and its ports carry the names of the pads.
 
-The pixel pads run from the south edge through the west edge to the north edge, with ``pix_data`` in bit order along that span and ``pix_clk`` in its middle between ``pix_valid`` and ``pix_packet``. A core supply pad on each side separates the pixel clock group from the data pads. The result pads take the northern part of the east edge, near the partition's result pins, with ``res_clk`` and ``res_valid`` in the middle of the data pads and an IOVDD pad below and an IOVSS pad above the ten 16 mA outputs. ``core_clk`` is on the south edge between a VSS and a VDD pad, beside ``rst_n``, ``scan_en`` and ``test_mode``.
+The pixel pads run from the south edge through the west edge to the north edge, with ``pix_data`` in bit order along that span and ``pix_clk`` in its middle between ``pix_valid`` and ``pix_packet``. A core supply pad on each side separates the pixel clock group from the data pads. The result pads take the northern part of the east edge, joined to the partition's result pins by routes of equal length, with ``res_clk`` and ``res_valid`` in the middle of the data pads and an IOVDD pad below and an IOVSS pad above the ten 16 mA outputs. ``core_clk`` is on the south edge between a VSS and a VDD pad, beside ``rst_n``, ``scan_en`` and ``test_mode``.
 
 Pad list
 --------
@@ -89,70 +89,70 @@ The table gives the centre of each 70 by 70 um bond pad in um, in the top view, 
 ===  ================  ======  ======
 pad  name              x       y
 ===  ================  ======  ======
-1    ``pix_data[18]``  105.0   2060.0
-2    ``pix_data[17]``  105.0   1948.0
-3    ``pix_data[16]``  105.0   1836.0
-4    ``VSS``           105.0   1724.0
-5    ``pix_packet``    105.0   1612.0
-6    ``pix_clk``       105.0   1500.0
-7    ``pix_valid``     105.0   1388.0
-8    ``VDD``           105.0   1276.0
-9    ``pix_data[15]``  105.0   1164.0
-10   ``pix_data[14]``  105.0   1052.0
-11   ``pix_data[13]``  105.0   940.0
-12   ``pix_data[12]``  105.0   828.0
-13   ``pix_data[11]``  105.0   716.0
-14   ``pix_data[10]``  105.0   604.0
-15   ``pix_data[9]``   105.0   492.0
-16   ``IOVSS``         105.0   380.0
-17   ``pix_data[8]``   380.0   105.0
-18   ``pix_data[7]``   492.0   105.0
-19   ``pix_data[6]``   604.0   105.0
-20   ``pix_data[5]``   716.0   105.0
-21   ``pix_data[4]``   828.0   105.0
-22   ``pix_data[3]``   940.0   105.0
-23   ``pix_data[2]``   1052.0  105.0
-24   ``pix_data[1]``   1164.0  105.0
-25   ``pix_data[0]``   1276.0  105.0
-26   ``VSS``           1388.0  105.0
-27   ``core_clk``      1500.0  105.0
-28   ``VDD``           1612.0  105.0
-29   ``rst_n``         1724.0  105.0
-30   ``scan_en``       1836.0  105.0
-31   ``test_mode``     1948.0  105.0
-32   ``IOVDD``         2060.0  105.0
-33   ``VDD``           2335.0  380.0
-34   ``VSS``           2335.0  492.0
-35   ``IOVSS``         2335.0  604.0
-36   ``res_ready``     2335.0  716.0
-37   ``IOVDD``         2335.0  828.0
-38   ``res_data[0]``   2335.0  940.0
-39   ``res_data[1]``   2335.0  1052.0
-40   ``res_data[2]``   2335.0  1164.0
-41   ``res_data[3]``   2335.0  1276.0
-42   ``res_clk``       2335.0  1388.0
-43   ``res_valid``     2335.0  1500.0
-44   ``res_data[4]``   2335.0  1612.0
-45   ``res_data[5]``   2335.0  1724.0
-46   ``res_data[6]``   2335.0  1836.0
-47   ``res_data[7]``   2335.0  1948.0
-48   ``IOVSS``         2335.0  2060.0
-49   ``IOVDD``         2060.0  2335.0
-50   ``VSS``           1948.0  2335.0
-51   ``VDD``           1836.0  2335.0
-52   ``pix_data[31]``  1724.0  2335.0
-53   ``pix_data[30]``  1612.0  2335.0
-54   ``pix_data[29]``  1500.0  2335.0
-55   ``pix_data[28]``  1388.0  2335.0
-56   ``pix_data[27]``  1276.0  2335.0
-57   ``pix_data[26]``  1164.0  2335.0
-58   ``pix_data[25]``  1052.0  2335.0
-59   ``pix_data[24]``  940.0   2335.0
-60   ``pix_data[23]``  828.0   2335.0
-61   ``pix_data[22]``  716.0   2335.0
-62   ``pix_data[21]``  604.0   2335.0
-63   ``pix_data[20]``  492.0   2335.0
-64   ``pix_data[19]``  380.0   2335.0
+1    ``pix_data[18]``  105.0   2085.0
+2    ``pix_data[17]``  105.0   1973.0
+3    ``pix_data[16]``  105.0   1861.0
+4    ``VSS``           105.0   1749.0
+5    ``pix_packet``    105.0   1637.0
+6    ``pix_clk``       105.0   1525.0
+7    ``pix_valid``     105.0   1413.0
+8    ``VDD``           105.0   1301.0
+9    ``pix_data[15]``  105.0   1189.0
+10   ``pix_data[14]``  105.0   1077.0
+11   ``pix_data[13]``  105.0   965.0
+12   ``pix_data[12]``  105.0   853.0
+13   ``pix_data[11]``  105.0   741.0
+14   ``pix_data[10]``  105.0   629.0
+15   ``pix_data[9]``   105.0   517.0
+16   ``IOVSS``         105.0   405.0
+17   ``pix_data[8]``   405.0   105.0
+18   ``pix_data[7]``   517.0   105.0
+19   ``pix_data[6]``   629.0   105.0
+20   ``pix_data[5]``   741.0   105.0
+21   ``pix_data[4]``   853.0   105.0
+22   ``pix_data[3]``   965.0   105.0
+23   ``pix_data[2]``   1077.0  105.0
+24   ``pix_data[1]``   1189.0  105.0
+25   ``pix_data[0]``   1301.0  105.0
+26   ``VSS``           1413.0  105.0
+27   ``core_clk``      1525.0  105.0
+28   ``VDD``           1637.0  105.0
+29   ``rst_n``         1749.0  105.0
+30   ``scan_en``       1861.0  105.0
+31   ``test_mode``     1973.0  105.0
+32   ``IOVDD``         2085.0  105.0
+33   ``VDD``           2385.0  405.0
+34   ``VSS``           2385.0  517.0
+35   ``IOVSS``         2385.0  629.0
+36   ``res_ready``     2385.0  741.0
+37   ``IOVDD``         2385.0  853.0
+38   ``res_data[0]``   2385.0  965.0
+39   ``res_data[1]``   2385.0  1077.0
+40   ``res_data[2]``   2385.0  1189.0
+41   ``res_data[3]``   2385.0  1301.0
+42   ``res_clk``       2385.0  1413.0
+43   ``res_valid``     2385.0  1525.0
+44   ``res_data[4]``   2385.0  1637.0
+45   ``res_data[5]``   2385.0  1749.0
+46   ``res_data[6]``   2385.0  1861.0
+47   ``res_data[7]``   2385.0  1973.0
+48   ``IOVSS``         2385.0  2085.0
+49   ``IOVDD``         2085.0  2385.0
+50   ``VSS``           1973.0  2385.0
+51   ``VDD``           1861.0  2385.0
+52   ``pix_data[31]``  1749.0  2385.0
+53   ``pix_data[30]``  1637.0  2385.0
+54   ``pix_data[29]``  1525.0  2385.0
+55   ``pix_data[28]``  1413.0  2385.0
+56   ``pix_data[27]``  1301.0  2385.0
+57   ``pix_data[26]``  1189.0  2385.0
+58   ``pix_data[25]``  1077.0  2385.0
+59   ``pix_data[24]``  965.0   2385.0
+60   ``pix_data[23]``  853.0   2385.0
+61   ``pix_data[22]``  741.0   2385.0
+62   ``pix_data[21]``  629.0   2385.0
+63   ``pix_data[20]``  517.0   2385.0
+64   ``pix_data[19]``  405.0   2385.0
 ===  ================  ======  ======
 
 This page is written by ``flow/psi_chip/pad_list.tcl`` from the pad table ``flow/psi_chip/pads.tsv`` and the floorplan database of ``psi_chip``, which the flow builds from the same table.

@@ -104,6 +104,23 @@ proc literal { name } {
 set die [$block getDieArea]
 set die_width [length [ord::dbu_to_microns [$die dx]]]
 set die_height [length [ord::dbu_to_microns [$die dy]]]
+
+# gap between the south-west corner cell and the first pad above it
+set first_pad_bottom [$die yMax]
+foreach row $rows {
+  if { [lindex $row 0] == "west" } {
+    set first_pad_bottom [expr { min($first_pad_bottom, [[[lindex $row 6] getBBox] yMin]) }]
+  }
+}
+set corner_top [$die yMin]
+foreach inst [$block getInsts] {
+  set top [[$inst getBBox] yMax]
+  if { [[$inst getMaster] getName] == "sg13g2_Corner" && $top <= $first_pad_bottom } {
+    set corner_top [expr { max($corner_top, $top) }]
+  }
+}
+set corner_gap [expr { $first_pad_bottom - $corner_top }]
+set corner_gap [length [ord::dbu_to_microns $corner_gap]]
 set pad_body {}
 foreach row $numbered {
   lassign $row number edge position instance cell net function
@@ -124,11 +141,11 @@ set document [open $::env(PAD_DOCUMENT) w]
 puts $document "Cobh-PSI pads
 =============
 
-The die of [literal psi_chip] is $die_width by $die_height um and carries 64 pads, 16 on each edge. Each pad is an 80 by 180 um cell of the kit's I/O library, placed on a 112 um pitch with a 70 by 70 um bond pad on its outer side and 70 um from the bond pad to the die edge for the seal ring. Corner cells fill the corners, and I/O filler cells fill the 32 um between pads and the 20 um next to each corner, so the core and I/O supply rails of the pad cells run without a break around the die.
+The die of [literal psi_chip] is $die_width by $die_height um and carries 64 pads, 16 on each edge. Each pad is an 80 by 180 um cell of the kit's I/O library, placed on a 112 um pitch with a 70 by 70 um bond pad on its outer side and 70 um from the bond pad to the die edge for the seal ring. Corner cells fill the corners, and I/O filler cells fill the 32 um between pads and the $corner_gap um next to each corner, so the core and I/O supply rails of the pad cells run without a break around the die.
 
 Inputs use [literal sg13g2_IOPadIn] and outputs [literal sg13g2_IOPadOut16mA], which drive the 8 pF board load. Four [literal sg13g2_IOPadVdd] and four [literal sg13g2_IOPadVss] pads, one of each on every edge, feed the core ring, and three [literal sg13g2_IOPadIOVdd] and three [literal sg13g2_IOPadIOVss] pads supply the pad drivers. The partition [literal psi_core] sits in the centre of the die, and its ports carry the names of the pads.
 
-The pixel pads run from the south edge through the west edge to the north edge, with [literal pix_data] in bit order along that span and [literal pix_clk] in its middle between [literal pix_valid] and [literal pix_packet]. A core supply pad on each side separates the pixel clock group from the data pads. The result pads take the northern part of the east edge, near the partition's result pins, with [literal res_clk] and [literal res_valid] in the middle of the data pads and an IOVDD pad below and an IOVSS pad above the ten 16 mA outputs. [literal core_clk] is on the south edge between a VSS and a VDD pad, beside [literal rst_n], [literal scan_en] and [literal test_mode].
+The pixel pads run from the south edge through the west edge to the north edge, with [literal pix_data] in bit order along that span and [literal pix_clk] in its middle between [literal pix_valid] and [literal pix_packet]. A core supply pad on each side separates the pixel clock group from the data pads. The result pads take the northern part of the east edge, joined to the partition's result pins by routes of equal length, with [literal res_clk] and [literal res_valid] in the middle of the data pads and an IOVDD pad below and an IOVSS pad above the ten 16 mA outputs. [literal core_clk] is on the south edge between a VSS and a VDD pad, beside [literal rst_n], [literal scan_en] and [literal test_mode].
 
 Pad list
 --------
