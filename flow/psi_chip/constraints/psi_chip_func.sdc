@@ -56,3 +56,11 @@ set_multicycle_path -hold -1 -from [get_clocks core_clk] -to $result_outputs
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
 # removal from an asynchronous assertion has no clock edge to hold against
 set_false_path -hold -from [get_ports rst_n]
+
+# pixel inputs against the core clock
+# The partition's timing model is written with test_mode free, so it also carries the scan arcs of the
+# pixel inputs against core_clk. The clocks are asynchronous in functional use, and the partition bounds
+# its own crossings to one core clock period, so the chip bounds these arcs alike.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
+# the clocks are asynchronous, so no hold relation exists between them
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]

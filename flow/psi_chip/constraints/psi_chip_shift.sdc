@@ -10,6 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan mode
 # test_mode = 1 puts every flip-flop on core_clk, takes the resets from rst_n and puts the chain ends on the result pads
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds pix_clk low in scan, where test_mode gives every clock multiplexer core_clk
+set_case_analysis 0 [get_ports pix_clk]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
