@@ -11,7 +11,7 @@ CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl 
 CHIP_INPUTS = $(CORE_INPUTS) $(sort $(wildcard flow/psi_chip/*.tcl flow/psi_chip/*.mk flow/psi_chip/*.tsv flow/psi_chip/constraints/*.sdc))
 
 .PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
-  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc keep-core synth place cts route final chip-floorplan signoff clean
+  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff clean
 
 # reference model and its cases
 model:
@@ -154,6 +154,11 @@ pads-doc:
 	PAD_DATABASE=$(PSI_CHIP_RESULTS)/2_floorplan.odb PAD_DOCUMENT=doc/pads.rst openroad -exit -no_init flow/psi_chip/pad_list.tcl
 	floorplan="$$(tclsh flow/psi_chip/die_area.tcl $(PSI_CORE_VIEWS)/psi_core.lef flow/psi_chip/pads.tsv 112)" && set -- $$floorplan && \
 	  $(PYTHON_EXE) flow/psi_chip/bond_diagram.py --die-area "0 0 $$1 $$1" --pad-pitch 112 --first-pad $$6
+
+# layout pictures of both levels in doc/images, from their final GDS
+images:
+	klayout -zz -r flow/psi_chip/chip_image.py -rd input=$(PSI_CORE_RESULTS)/6_final.gds -rd image=doc/images/psi_core_routed.png
+	klayout -zz -r flow/psi_chip/chip_image.py -rd input=$(PSI_CHIP_RESULTS)/6_final.gds -rd image=doc/images/psi_chip.png
 
 # every level through sign-off, then the project's own checks; each runs whatever failed before it
 PROJECT_CHECKS = reset-x scan-shift sram-check utilization flat-timing idle-power current-density

@@ -156,7 +156,7 @@ The result data registers launch on the rising edge of ``res_clk_int``. The forw
 Clock gating
 ~~~~~~~~~~~~
 
-Each unit from ``psi_phase`` to ``psi_peak``, and ``psi_mbist``, sits behind a ``psi_clock_gate`` near the clock root, enabled while the unit has pixel slots, records or line-end work in flight and for a few cycles after. ``psi_rx``, ``psi_frame``, ``psi_cfg`` and ``psi_tx`` run free. The test enable of every gate is ``scan_en`` or ``test_mode``, and the memory test also holds open the gates of the units that own macros. With the pixel clock running and no valid pixels, the only switching is in the receiver, the free-running control and the result clock, which keeps idle standard-cell power at most 15% of full load.
+Each unit from ``psi_phase`` to ``psi_peak``, and ``psi_mbist``, sits behind a ``psi_clock_gate`` near the clock root, enabled while the unit has pixel slots, records or line-end work in flight and for a few cycles after. ``psi_rx``, ``psi_frame``, ``psi_cfg`` and ``psi_tx`` run free. The test enable of every gate is ``scan_en`` or ``test_mode``, and the memory test also holds open the gates of the units that own macros. With the pixel clock running and no valid pixels, the only switching is in the receiver, the free-running control, the result clock and the clock tree above the gates. This was meant to keep idle standard-cell power at most 15% of full load, but the routed partition of run r07 measures 25.8%: the clock tree of 16-drive buffers takes more than half of the idle power and the free-running flip-flops the rest.
 
 Modes
 ~~~~~
@@ -179,7 +179,7 @@ Every flip-flop is a scan flip-flop. Eight chains, balanced within 5% of each ot
 Floorplan
 ---------
 
-The partition is about 1.64 mm square. At 31,000 cells of about 20 um2 the standard cells take about 0.62 mm2 and the seven macros 0.77 mm2 (four of 784.48 by 191.34 um, three of 416.64 by 191.34 um), so 52% utilization gives about 2.7 mm2. The outline is fixed at RTL freeze from the measured cell area. Data flows from west to east.
+The outline of the partition was fixed at RTL freeze from the measured area. After placement, with scan flip-flops and the flow's buffering, the standard cells of the frozen RTL take 709,472 um2 and the seven macros 769,187 um2 (four of 784.48 by 191.34 um, three of 416.64 by 191.34 um). At 52% utilization that needs 2.84 mm2, and the core is 1686.24 by 1685.88 um, a whole number of 0.48 um sites and 3.78 um rows. The clock tree, hold repair and the ECO after routing take the utilization to about 55%. Data flows from west to east.
 
 * North edge, west to east: ``u_pm0`` and ``u_uw``, pins facing south.
 * South edge, west to east: ``u_pm1`` and ``u_hl0``, pins facing north.
@@ -190,7 +190,7 @@ The partition is about 1.64 mm square. At 31,000 cells of about 20 um2 the stand
 
 The north row needs a core at least 2 x 784.48 + 40 = 1,609 um wide. The pixel port's pins are on the west edge in pad order, the result port's on the east edge between ``u_hl3`` and ``u_uw``, and ``core_clk``, ``rst_n``, ``scan_en`` and ``test_mode`` on the south edge.
 
-The die is the partition plus an 80 um ring channel and the pad ring (180 um pads, 70 um bond pads, 70 um to the seal ring) on each side, about 2.44 mm square.
+The die is the partition plus an 80 um ring channel and the pad ring (180 um pads, 70 um bond pads, 70 um to the seal ring) on each side, rounded up so that the partition sits on the 3.36 um track grid and the pads stay centred, 2,490 um square.
 
 Power
 ~~~~~

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the partition's flow that reached placement is listed here, newest last. Slack is at the slow corner (1.08 V, 125 C) in ``func``, with estimated parasitics up to the clock tree and extracted ones after routing. Before the clock tree the clocks are ideal, after it propagated. Overflow is global routing's, and DRC is the detailed router's count. Area is the standard-cell and macro area that the flow reports, with the utilization of the 1,640 um core.
+Every run of the partition's flow that reached placement is listed here, newest last. Slack is at the slow corner (1.08 V, 125 C) in ``func``, with estimated parasitics up to the clock tree and extracted ones after routing. Before the clock tree the clocks are ideal, after it propagated. From r06 on, the slack after routing is that of ``signoff`` (every mode, slow and fast corners, extracted, one corner a session), because the flow's own two-corner report mixes the corners in the divided result clock. Overflow is global routing's, and DRC is the detailed router's count. Area is the standard-cell and macro area that the flow reports, with the utilization of the core (1,640 um square up to r05, 1686.24 x 1685.88 um from r06).
 
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 run    taps         stage reached           WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC    area (um2)
@@ -15,6 +15,9 @@ r03b   5            clock tree and repair   -0.01      -0.01      -0.01         
 r04a   5            detailed placement      -0.28      -2.03                                  1,478,659 (55%)
 r04b   5            clock tree and repair   0.00       0.00       >= 0                        not read
 r05    5            detailed routing        0.00       0.00       -0.63      0         0      1,577,302 (59%)
+r06a   5            detailed routing                                                               see r06
+r06    5            GDS, whole sign-off     met        0.00       met        0         0      1,567,240 (55.1%)
+r07    5            GDS, whole sign-off     >= 0       0.00       >= 0       0         0      1,574,070 (55.4%)
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
@@ -24,3 +27,5 @@ Records:
 * r03_five_taps.rst: the partition at five taps through the clock tree.
 * r04_sram_capture.rst: the SRAM read-data flip-flops placed beside the pin edges.
 * r05_first_route.rst: the first routing of the partition, clean, with hold misses on the east macros' data inputs.
+* r06_outline_freeze.rst: the frozen outline at 52%, the memories clocked early and the hold ECO after routing.
+* r07_clean_route.rst: the ECO without in-session extraction, with capacitance and antenna repair, and the chip around the partition.

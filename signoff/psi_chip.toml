@@ -86,10 +86,10 @@ modes = ["shift"]
 reason = "in test mode every asynchronous reset inside psi_core comes straight from rst_n, and the tester holds rst_n steady while it shifts and captures"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "chip reset, asserted asynchronously and released through one psi_reset_sync in each clock domain inside psi_core"
+reason = "chip reset, asserted asynchronously and passed by its pad straight to the hardened partition, where one psi_reset_sync in each clock domain releases it; the partition's own crossings check judges those synchronisers"
 
 # scan
 [[inserted]]
