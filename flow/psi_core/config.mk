@@ -67,6 +67,8 @@ export PSI_MACRO_HALO = 20
 
 # placement
 export PLACE_DENSITY = 0.60
+# extracted capacitance read up to 20% above the placement estimate on high-fanout nets (run r06)
+export CAP_MARGIN = 20
 # placement is not timing driven, because the scan enable and chains are connected only after it
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PSI_FLOW)/post_global_place.tcl
@@ -75,8 +77,8 @@ export PSI_SCAN_CHAINS = 8
 # clock tree
 # the kit's fanout limit of 8 binds the tree too, at the leaves and along the root
 export CTS_CLUSTER_SIZE = 8
-# at 200 um the root carries fewer repeaters, which took 0.25 ns off the insertion delay at 100 um
-export CTS_BUF_DISTANCE = 200
+# 200 um took 0.25 ns off the insertion delay but left one root buffer driving 32 (run r06)
+export CTS_BUF_DISTANCE = 100
 # port budgets count from the built tree, so timing is repaired in the hook, after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PSI_FLOW)/post_cts.tcl

@@ -2,10 +2,14 @@
 # Hold at the memories' write inputs moved by up to 0.8 ns between the clock tree's estimate and the
 # routed extraction (run r05), and the memories ask for 0.875 ns of hold time at the slow corner, so
 # the last hold repair runs here on extracted parasitics and only its own nets are routed again.
+# extraction drops the router's minimum-area patches from the database that it runs on, so it runs
+# on a copy in another session and only its parasitics come back
+set copy $::env(RESULTS_DIR)/5_2_route_eco_in.odb
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+write_db $copy
+exec env PSI_ECO_ODB=$copy PSI_ECO_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+  $::env(PSI_FLOW)/eco_extract.tcl >@ stdout 2>@ stderr
+file delete $copy
 read_spef $spef
 report_worst_slack -min -digits 3
 
@@ -17,12 +21,15 @@ set slow_delay 1.0
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # the routed wires fill some global-routing cells beyond their estimate, so the patch may route through congestion
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
+
+# capacitance and slew on extracted parasitics, which read up to 20% above the estimates
+repair_design
 
 set endpoints [get_pins -hierarchical {*/A_DIN* */A_ADDR* */A_BM* */A_MEN */A_WEN */A_REN */D */SCD */SCE}]
 set repaired 0
@@ -60,11 +67,12 @@ puts "hold repair: $repaired endpoints, $skipped left for lack of setup slack"
 # new cells are placed around the routed ones, which stay where they are
 set added {}
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] } {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName] } {
     if { [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
     }
-  } else {
+  } elseif { ![[$inst getMaster] isFiller] } {
     lappend added $inst
   }
 }
@@ -72,12 +80,12 @@ if { [llength $added] } {
   detailed_placement
 }
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "LOCKED" } {
+  if { [$inst getPlacementStatus] == "LOCKED" } {
     $inst setPlacementStatus PLACED
   }
 }
 global_connect
-puts "hold repair added [llength $added] cells"
+puts "repair added or resized [llength $added] cells"
 
 # the nets of the new cells are routed again
 if { [llength $added] } {
@@ -96,11 +104,10 @@ if { [llength $added] } {
 global_route -end_incremental -allow_congestion
 if { [llength $added] } {
   detailed_route {*}$::all_args
-  check_antennas
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  # rerouted nets can break the antenna rules again
+  for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+    repair_antennas
+    detailed_route {*}$::all_args
+  }
 }
-report_worst_slack -min -digits 3
-report_worst_slack -max -digits 3
