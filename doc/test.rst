@@ -16,17 +16,17 @@ Chain i starts at ``pix_data[i]`` and ends at the ``test_mode`` multiplexer that
 =====  ========================  ========================  ==========
 chain  scan in                   scan out                  flip-flops
 =====  ========================  ========================  ==========
-0      ``pix_data[0]``, pad 25   ``res_data[0]``, pad 38
-1      ``pix_data[1]``, pad 24   ``res_data[1]``, pad 39
-2      ``pix_data[2]``, pad 23   ``res_data[2]``, pad 40
-3      ``pix_data[3]``, pad 22   ``res_data[3]``, pad 41
-4      ``pix_data[4]``, pad 21   ``res_data[4]``, pad 44
-5      ``pix_data[5]``, pad 20   ``res_data[5]``, pad 45
-6      ``pix_data[6]``, pad 19   ``res_data[6]``, pad 46
-7      ``pix_data[7]``, pad 18   ``res_data[7]``, pad 47
+0      ``pix_data[0]``, pad 25   ``res_data[0]``, pad 38   669
+1      ``pix_data[1]``, pad 24   ``res_data[1]``, pad 39   670
+2      ``pix_data[2]``, pad 23   ``res_data[2]``, pad 40   670
+3      ``pix_data[3]``, pad 22   ``res_data[3]``, pad 41   670
+4      ``pix_data[4]``, pad 21   ``res_data[4]``, pad 44   670
+5      ``pix_data[5]``, pad 20   ``res_data[5]``, pad 45   670
+6      ``pix_data[6]``, pad 19   ``res_data[6]``, pad 46   670
+7      ``pix_data[7]``, pad 18   ``res_data[7]``, pad 47   670
 =====  ========================  ========================  ==========
 
-The flow writes the length, the ends and the first and last flip-flop of each chain to its chain report (``scan_chains.rpt``) when it stitches the chains. The later steps add no flip-flop to a chain and change no chain's order. The lengths above are those of that report for the routed partition. The bands hold equal numbers of flip-flops, so the chains differ in length by at most one flip-flop.
+The flow writes the length, the ends and the first and last flip-flop of each chain to its chain report (``scan_chains.rpt``) when it stitches the chains. The later steps add no flip-flop to a chain and change no chain's order. The lengths above are those of that report for the routed partition of run r07, 5,359 flip-flops in all, and the project's chain trace on the final database (``make scan-chains``) finds the same. The bands hold equal numbers of flip-flops, so the chains differ in length by at most one flip-flop.
 
 Test mode
 ~~~~~~~~~
