@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
 module psi_tb_sram #(
-  parameter int WIDTH = 64
+  parameter int  WIDTH        = 64,
+  parameter real CLOCK_PERIOD = 8.695
 ) (
   input  logic             A_CLK,
   input  logic             A_MEN,
@@ -23,8 +24,9 @@ module psi_tb_sram #(
 );
 
   logic [WIDTH-1:0] memory [0:511];
-  logic             bist_enable_last;
-  logic             access_last;
+  real              clock_period = CLOCK_PERIOD;
+  real              change_time = -1.0e9;
+  real              access_time = -1.0e9;
   logic             fault_on;
   int               fault_address;
   int               fault_bit;
@@ -73,8 +75,7 @@ module psi_tb_sram #(
     for (int address = 0; address < 512; address++)
       memory[address] = stuck(address, memory[address]);
     A_DOUT = '0;
-    bist_enable_last = 1'b0;
-    access_last = 1'b0;
+    void'($value$plusargs("period_ns=%f", clock_period));
   end
 
   // functional port
@@ -103,16 +104,39 @@ module psi_tb_sram #(
 
   // port change rule
   // No access may fall on the clock edge before or after a change of
-  // A_BIST_EN, so the memory enables must be low on both edges. The first
+  // A_BIST_EN, judged in time as the macro sees it, so a change made while the
+  // clock is gated off does not count against the next edge. The first
   // microsecond is left out because the chip may start from a random state
   // before its reset.
+  // The period is the core clock's (+period_ns), since a clock gate stretches
+  // the time between edges. A clocked change lands just after its own edge,
+  // so the window reaches the edge one period after it but not the edge one
+  // period before; 1 % covers rounding.
+  function automatic bit access_now();
+    return (A_MEN && (A_REN || A_WEN)) || (A_BIST_MEN && (A_BIST_REN || A_BIST_WEN));
+  endfunction
+
+  function automatic bit edge_after_change(input real changed);
+    return $realtime - changed <= 1.01 * clock_period;
+  endfunction
+
+  function automatic bit change_after_edge(input real accessed);
+    return $realtime - accessed < 0.99 * clock_period;
+  endfunction
+
+  // edge after a change
   always @(posedge A_CLK) begin
-    logic access_now;
-    access_now = (A_MEN && (A_REN || A_WEN)) || (A_BIST_MEN && (A_BIST_REN || A_BIST_WEN));
-    if ($realtime > 1000.0 && A_BIST_EN != bist_enable_last && (access_now || access_last))
+    if ($realtime > 1000.0 && access_now() && edge_after_change(change_time))
       $display("BENCH FAIL %0.1f ns: %m accessed on an edge next to a change of A_BIST_EN", $realtime);
-    bist_enable_last <= A_BIST_EN;
-    access_last <= access_now;
+    if (access_now())
+      access_time = $realtime;
+  end
+
+  // change after an access edge
+  always @(A_BIST_EN) begin
+    if ($realtime > 1000.0 && change_after_edge(access_time))
+      $display("BENCH FAIL %0.1f ns: %m accessed on an edge next to a change of A_BIST_EN", $realtime);
+    change_time = $realtime;
   end
 
 endmodule
