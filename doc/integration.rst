@@ -21,12 +21,12 @@ constraints   one set for each mode, under ``flow/psi_core/constraints``        
 
 The timing models are written with the flow's own constraints and parasitics. They carry the partition's clock insertion delays and the setup and hold arcs of the pixel inputs, but no arcs for ``res_data``, ``res_valid`` and ``res_ready``, which are timed against ``res_clk_int``, a clock generated inside the partition. The top's own timing therefore cannot judge the result port, and only the flat timing over both levels does.
 
-The flow's SPEF is one extraction with the kit's RC rules. Sign-off (``make signoff``) extracts the partition again for each corner, with maximum RC at the slow corner and minimum RC at the fast one, and keeps those files and its own final netlist with its results for the flat timing.
+The flow's SPEF is one extraction with the kit's nominal RC rules, and the flat timing over both levels (``make flat-timing``) reads it at both corners with each level's netlist written from its final database. Sign-off extracts each level again for each corner, with maximum RC at the slow corner and minimum RC at the fast one.
 
 Placement and pins
 ------------------
 
-The partition is placed unrotated at the centre of the die, with its origin on a 3.36 um grid so that its routing tracks continue those of the top. An 80 um ring channel separates it from the pad cells on every side. The abstract obstructs Metal1 to TopMetal1 over the whole outline, so no signal of the top crosses the partition. The outline is that of the partition's flow settings (``DIE_AREA``), derived in Cobh-PSI plan, Floorplan.
+The partition is placed unrotated at the centre of the die, with its origin on a 3.36 um grid so that its routing tracks continue those of the top. An 80 um ring channel separates it from the pad cells on every side. The abstract obstructs Metal1 to TopMetal1 over the whole outline, so no signal of the top crosses the partition. The flow's abstract bloats each obstruction 0.63 um beyond the outline, which buries the south pins, so ``make psi_core-views`` cuts the obstructions above Metal1 back to the outline (``flow/psi_core/abstract_fix.tcl``). The outline is that of the partition's flow settings (``DIE_AREA``), derived in Cobh-PSI plan, Floorplan.
 
 =====================  =====  ======  =====  ============================================================================================================================
 pins                   edge   layer   pitch  order
@@ -98,7 +98,7 @@ What the top provides
 ---------------------
 
 * The 80 um ring channel on every side of the partition, with the core ring, the rows of fill cells and all signal routes on Metal2 to Metal5.
-* An antenna diode (``sg13g2_antennanp``) outside the partition beside each of its input pins, and one beside each pad input that a partition output drives. The partition's abstract and the pads' views carry no antenna areas, so neither the top's router nor its antenna check sees the gates at the ends of these routes. The chip's flow places the diodes before global routing.
+* An antenna diode (``sg13g2_antennanp``) outside the partition beside each of its input pins, and one beside each pad input that a partition output drives. The pads' views carry no antenna areas, and the flow's abstract of the partition none either, so ``flow/psi_core/abstract_fix.tcl`` gives each partition input the gate area of ``sg13g2_buf_1``, the smallest gate behind any input. The chip's flow places the diodes before global routing.
 * Routes of equal length and layers from the partition's pins to the pads of ``res_data[7:0]``, ``res_valid`` and ``res_clk``. The ten pads spread over a far longer stretch of the east edge than the ten pins, so the routes to the outer pads set the length of the rest.
 * The TopMetal2 straps across the partition and the core ring described under Supply.
 
