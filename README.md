@@ -2,60 +2,74 @@
 
 Cobh-PSI is the phase-shift interferometric defect detector of an EUV mask-blank flatness inspector, built as a full chip in IHP SG13G2. It takes four-step interferogram pixels at 100 MHz, extracts wrapped phase and modulation by CORDIC, scores each pixel, unwraps the phase into an 18-bit height, removes each line's tilt, runs a separable 5-by-5 matched filter and sends local peaks above a threshold as 48-bit defect records. The core runs at 115 MHz at the slow corner (1.08 V, 125 C) with one pixel per core cycle, seven SRAMs and a 64-pad ring. The partition `psi_core` holds all logic, and the chip `psi_chip` holds the pads around it.
 
-![psi_core after the clock tree, run r04b: the seven SRAMs along the north, south and east edges, logic in the centre](doc/images/psi_core_placed.png)
+![psi_chip, run r07: the 64 pads and the seal ring around the partition, whose seven SRAMs line its north, south and east edges](doc/images/psi_chip.png)
 
-The design is **not signed off**. The partition has been routed once (run r05: no overflow, no router or antenna violations, setup met at both corners, hold missed at two macros' data inputs), and the chip has its pad ring and floorplan. No GDS has been written, and `signoff` has been run only for its RTL, constraint and early checks.
+The design is **not signed off**. The RTL is frozen and the partition's outline is fixed at 52% utilization (1686.24 by 1685.88 um, die 2,490 um square). Both levels have been built to a sealed and filled GDS and run through the whole of `signoff` (run r07). Setup and hold are met in every mode at every corner at both levels and in the flat timing over both, but items of both runs still fail, and the idle power misses its target. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
+Figures are from run r07 unless the run column says otherwise. Flat timing is `make flat-timing` over the routed netlists and parasitics of both levels.
+
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner, `func` | 8.695 ns, slack >= 0 | -0.28 ns after placement (only the result outputs, with ideal clocks), 0.00 ns after the clock tree and after routing (extracted) | r04a, r04b, r05 |
-| result output window | within 1.5 ns of the falling `res_clk` edge | +1.02 ns of slack at the partition's pins; not timed at the chip pins | r04b |
-| core clock insertion delay | at most 3.5 ns from the pad | 3.21 ns inside `psi_core` alone | r04b |
-| core clock skew | at most 0.6 ns | 0.92 ns (miss) | r04b |
-| SRAM read and write paths | only buffers, at least 0.5 ns of slack | only buffers; setup at least 1.19 ns placed, 0.90 ns after the clock tree; hold -0.63 ns at `A_DIN` of `u_hl1`, `u_hl2` after routing (miss) | r04a, r04b, r05 |
-| throughput | one pixel per core cycle (goal 995 per 1,000) | 999 pixels per 1,000 cycles, 0 dropped | bench `stress`, RTL |
-| record latency | four line periods plus 64 core cycles | 2.62 core cycles of margin on the tightest record | bench `workload`, RTL |
-| size | about 31,000 cells | 38,245 logic cells at `FILTER_TAPS` = 5 | r01, synthesis of r03 |
-| utilization | 52%, square within 10% | 55% after placement on a 1,640 um square core (outline not yet frozen) | r04a |
-| scan | 8 chains within 5% | 8 chains of 669 to 670 flip-flops, stitched after global placement and checked by `flow/check_floorplan.tcl` | CI |
-| memory test | March C-, at speed, passing on the routed netlist | passes on the RTL, with a stuck-at fault reported; not run on a netlist | bench `mbist`, `mbist_fault` |
-| idle power | at most 15% of full load | not measured | |
-| static IR drop | 2.0% in the partition, 1.0% at the top | not measured | |
+| core clock, every mode | 8.695 ns at the slow corner, slack >= 0, 0.3 ns setup and 50 ps hold uncertainty | met in `func`, `shift` and `mbist` at the slow, typical and fast corners (`signoff` slack, both levels); flat setup +0.576 ns slow, +0.837 ns fast, flat hold +0.084 ns slow, +0.051 ns fast | r07 |
+| core clock insertion delay | at most 3.5 ns from the pad | 3.076 ns slow, 1.397 ns fast (flat) | r07 |
+| core clock skew | at most 0.6 ns | 0.442 ns slow, 0.211 ns fast over the flip-flops of both levels (flat; the SRAMs are clocked 0.3 to 0.45 ns early on purpose) | r07 |
+| pixel port | 100 MHz, data valid 5.0 ns before to 1.5 ns after `pix_clk` | met in flat timing and at the chip's pixel pads | r07 |
+| result port | outputs within 1.5 ns of the falling `res_clk` edge into 8 pF, ready settles 8.0 ns after the rising edge | window met by 0.576 ns slow and 0.837 ns fast, `res_ready` met (flat); `signoff` at the chip cannot time it from the partition's abstract (pending, `tool:`) | r07 |
+| SRAM paths | only buffers between macro pins and flip-flops, at least 0.5 ns of setup slack | only buffers and delay cells; least read slack 1.63 ns (`u_pm1`), write slack at least 5.08 ns | r07 |
+| memory test | at-speed March C- over all seven SRAMs, timed at both corners, passing on the routed netlist | `mbist` mode met at every corner; the `mbist` and `mbist_fault` runs pass on the routed netlist in `signoff`'s gate-level simulation | r07 |
+| scan | 8 chains within 5% of each other | 669 and 670 flip-flops (spread 0.15%); a flush through all eight passes on the routed netlist | r07 |
+| throughput | one pixel per core cycle (goal 995 per 1,000) | 999 pixels per 1,000 cycles, 0 dropped | bench `stress` |
+| record latency | four line periods plus 64 core cycles | 2.62 core cycles of margin on the tightest record | bench `workload` |
+| idle power | at most 15% of full load | 25.8% (17.8 mW idle, 68.8 mW under load, typical corner) (miss) | r07 |
+| static IR drop | 2.0% in the partition, 1.0% at the top, within the DC current limits | partition 0.065% (0.78 mV, fed at its TopMetal1 pins), chip 0.26% (3.1 mV from the pads, with the partition's 59.7 mW); the partition's worst supply segment at 17.2% of its DC limit, the chip's not judged | r07 |
+| size | about 31,000 cells | 38,245 logic cells at `FILTER_TAPS` = 5 | r01, r03 |
+| utilization | 52%, square within 10% | 52.0% after placement on 1686.24 by 1685.88 um, 55.4% after routing | r07 |
 | coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 99.7% lines, 98.4% branches, 26 of 30 and 19 of 20 | CI |
 
-Every miss and every figure not yet measured stands in `signoff/pending`.
+## Sign-off state
+
+`signoff run signoff/psi_core.toml` and `signoff run signoff/psi_chip.toml` were run whole on the databases of r07. The items that fail, with their figures and causes, are the rows of `signoff/pending`. In short:
+
+* `psi_core`: every check passes but these. `clocks` fails on the port skew of the result clock's twelve flip-flops in `shift` (1.79 ns against 1.2 ns). `rtl` cannot match 30 registers of the CORDIC angle path to the netlist, although `equiv` and every bench run on both netlists pass. `gatesim` failed on the `resets` run from the all-ones start, a false failure of the SRAM model's port-change rule that has since been fixed (`--only gatesim` then passed 22 of 22 at both levels). `drc` (the kit's deck, 93 minutes), `lvs`, `routing`, `antenna`, `electrical`, `slack` and `ir` pass. The first run had no row in `runs/signoff.csv` for `record`; the row has been written since by `--record` on the timing, power and area checks.
+* `psi_chip`: equivalence, structure, routing, grid, antenna, electrical, clocks, power and IR pass, and setup and hold pass everywhere but at the result pads, the pixel port included. The result port's timing, two `constrained` items and one crossing rest on the partition's timing views, which cannot model `res_clk`, an output clock generated inside the partition; they are `tool:` rows, and the flat timing stands in. LVS inside the partition and the `levels` check wait for the partition to sign off. `gatesim` failed from random starts on the same false failure of the SRAM model, fixed since. The kit's DRC deck on the chip's GDS had not finished after 95 minutes when this state was committed, and is listed as not run.
 
 ## Building and testing
 
-The project needs the installed `signoff` command (the sign-off of every level), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. `signoff` itself is not part of the repository.
+The project needs the installed `signoff` command (the sign-off of every level; it is not part of the repository), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command is `make ci`, which `.ci/run` runs. It checks the reference model (`model/test_model.py`) and that `tests/cases` equal what `model/gen_cases.py` generates, runs `signoff` for lock, design and bench at both levels and for coverage and mutants on `psi_core`, takes `psi_core` through global placement, holds the placed design to the floorplan and scan targets (`flow/check_floorplan.tcl`) and the SRAM paths to their structure (`flow/check_sram_paths.tcl`), and runs `signoff --early` on both levels. It took 5 minutes 20 seconds from a clean clone on a 15-core machine.
+The test command is `make ci`, which `.ci/run` runs. It checks the reference model and that `tests/cases` equal what `model/gen_cases.py` generates, runs `signoff` for lock, design and bench at both levels and for coverage and mutants on `psi_core`, runs the four-state reset simulation, takes `psi_core` through global placement, holds the placed design to the floorplan and scan targets and the SRAM paths to their structure, and runs `signoff --early` on both levels. It took 7 minutes from a clean clone on a 15-core machine.
 
-Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make sram-check` (SRAM slack after the clock tree), `make chip-floorplan` (the pad ring on views of the partition after its clock tree) and `make signoff`. Of these, `route`, `final` and `signoff` have not yet been run to the end from a clean build. Build results go to `build/`, which may be a link to a cache folder. A stage is redone when the content of its inputs changes (`scripts/keep_build.sh`).
+`make signoff` builds everything from a clean checkout and judges it: the partition to GDS (`make final`, about 35 minutes on 8 threads, with the hold ECO after detailed routing), its views (`make views`), the chip to its sealed and filled GDS (`make chip`, about 10 minutes), `signoff` on both levels, and then the project's checks below. Each step runs even where one before it failed, and the target fails if any did. `make pads-doc` and `make images` write the pad list, the bond diagram and the layout pictures in `doc/`. Build results go to `build/`, which may be a link to a cache folder. A flow variant is built again from scratch when the content of its inputs changes (`scripts/keep_build.sh`).
 
 ## Project checks
 
 These checks are the project's own and stand beside `signoff`. Each was seen to fail once on a bad input.
 
-| check | what it holds | bad input that made it fail |
-|---|---|---|
-| `model/test_model.py` | the model against 34 hand-computed cases | a copy of the model with a CORDIC sign and the spacing compare changed (4 failed) |
-| `model/gen_cases.py --check` | `tests/cases` equal what the model generates | one changed byte in `dense/records.hex`, and an extra file |
-| `flow/check_floorplan.tcl` | utilization, outline, macro edges, orientation, spacing and keep-outs, pin sides and order, routing layers, scan chains | a database with `u_hl2` turned and moved off the east edge, and a top layer of TopMetal1 |
-| `flow/check_sram_paths.tcl` | only flip-flops and buffers at the functional SRAM pins, and their setup slack | a database with an extra inverter on `A_DOUT[0]` of `u_pm0` |
-| `flow/psi_chip/pad_list.tcl` | `doc/pads.rst` agrees with the floorplan database | pad tables with a wrong cell, a duplicate position and a wrong net |
+| check | make target | what it holds | r07 | bad input that made it fail |
+|---|---|---|---|---|
+| `model/test_model.py` | `model` | the model against 34 hand-computed cases | pass | a copy of the model with a CORDIC sign and the spacing compare changed |
+| `model/gen_cases.py --check` | `cases-check` | `tests/cases` equal what the model generates | pass | one changed byte, and an extra file |
+| `scripts/check_reset_x.sh` | `reset-x` | no control output or SRAM control pin is X or Z after reset, in Icarus from a four-state start | 0 of 110 unknown | RTL copies without the reset of an SRAM write enable, and of `res_valid` |
+| `flow/check_floorplan.tcl` | `floorplan-check`, `utilization` | utilization, outline, macro edges, orientation, spacing and keep-outs, pin sides, routing layers, scan chains | pass | `u_hl2` turned and moved, a top layer of TopMetal1 |
+| `flow/check_scan_chains.tcl`, `scripts/scan_shift.sh` | `scan-shift` | eight complete chains within 5%, and a flush through all of them on the routed netlist | pass, 0 errors | two scan inputs swapped, a cut chain, an open scan input |
+| `flow/check_sram_paths.tcl` | `sram-structure`, `sram-check` | only buffers at the functional SRAM pins, and 0.5 ns of setup slack | 1.63 ns | an extra inverter on `A_DOUT[0]` of `u_pm0` |
+| `flow/flat_timing.tcl` | `flat-timing` | every mode at the slow and fast corners over both levels, insertion delay, skew and the result window at the pins | pass | a missing SPEF, a SPEF of the wrong level, a tighter skew limit |
+| `scripts/idle_power.sh` | `idle-power` | idle standard-cell power against full load from the workload's windows | 25.8% (miss) | swapped windows, a wrong scope |
+| `flow/check_current_density.py` | `current-density` | every supply segment against the technology LEF's DC limits, from `signoff`'s IR files | 17.2% (partition), chip not judged (miss) | LEF limits at a tenth, an unparsable line |
+| `flow/psi_chip/check_result_routes.py` | `psi_chip-check-routes` | the result port's routes match in length and delay | 4.2 um, 2.7 ps | the router's own unmatched routes |
+| `flow/psi_chip/pad_list.tcl` | `pads-doc` | `doc/pads.rst` agrees with the floorplan database | pass | a wrong cell, a duplicate position, a wrong net |
 
 ## Contents
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), design review, pad list |
+| `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), design review, pads and bond diagram, production test (`test.rst`), integration notes |
 | `rtl/` | the Verilog, one module per file |
-| `tb/` | the top-level bench `psi_chip_tb` and its SRAM models |
+| `tb/` | the top-level bench `psi_chip_tb`, its SRAM models and the benches of the project checks |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | bench inputs and expected records, generated by `model/gen_cases.py` |
-| `flow/` | the flow settings, Tcl hooks and constraints of both levels |
+| `flow/` | the flow settings, Tcl hooks, ECO and constraints of both levels, and the project checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the table of runs and a record of each that decided something |
