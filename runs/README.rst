@@ -17,7 +17,7 @@ r04b   5            clock tree and repair   0.00       0.00       >= 0          
 r05    5            detailed routing        0.00       0.00       -0.63      0         0      1,577,302 (59%)
 r06a   5            detailed routing                                                               see r06
 r06    5            GDS, whole sign-off     met        0.00       met        0         0      1,567,240 (55.1%)
-r07    5            GDS, whole sign-off     >= 0       0.00       >= 0       0         0      1,574,070 (55.4%)
+r07    5            GDS, whole sign-off     +0.358     0.00       +0.035     0         0      1,574,070 (55.4%)
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
