@@ -45,4 +45,4 @@ idle standard-cell power                    25.7%              25.8% (limit 15%)
 
 The whole ``signoff`` run of the partition took 95 minutes on 6 threads, most of it in the kit's DRC deck, and passed every check but ``clocks`` (port skew of the result registers in ``shift``, 1.79 ns against 1.2 ns), ``rtl`` (30 registers of the CORDIC angle path unmatched), ``gatesim`` (the SRAM model's false failure after reset, fixed since and passing 22 of 22 with ``--only gatesim``) and ``record`` (no recorded row yet). Its worst setup slack is +0.358 ns (``func``, slow) and its worst hold slack +0.035 ns (fast), with 59.7 mW at the typical corner and 0.065% of static drop.
 
-The chip's whole run fails where the partition's timing views cannot model the forwarded result clock, and waits on the partition for LVS inside it. Its DRC had not finished after 95 minutes. The items stand in ``signoff/pending``.
+The chip's whole run fails where the partition's timing views cannot model the forwarded result clock, and waits on the partition for LVS inside it. Its DRC had not finished after two hours. The items stand in ``signoff/pending``.

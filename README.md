@@ -33,7 +33,7 @@ Figures are from run r07 unless the run column says otherwise. Flat timing is `m
 `signoff run signoff/psi_core.toml` and `signoff run signoff/psi_chip.toml` were run whole on the databases of r07. The items that fail, with their figures and causes, are the rows of `signoff/pending`. In short:
 
 * `psi_core`: every check passes but these. `clocks` fails on the port skew of the result clock's twelve flip-flops in `shift` (1.79 ns against 1.2 ns). `rtl` cannot match 30 registers of the CORDIC angle path to the netlist, although `equiv` and every bench run on both netlists pass. `gatesim` failed on the `resets` run from the all-ones start, a false failure of the SRAM model's port-change rule that has since been fixed (`--only gatesim` then passed 22 of 22 at both levels). `drc` (the kit's deck, 93 minutes), `lvs`, `routing`, `antenna`, `electrical`, `slack` and `ir` pass. The first run had no row in `runs/signoff.csv` for `record`; the row has been written since by `--record` on the timing, power and area checks.
-* `psi_chip`: equivalence, structure, routing, grid, antenna, electrical, clocks, power and IR pass, and setup and hold pass everywhere but at the result pads, the pixel port included. The result port's timing, two `constrained` items and one crossing rest on the partition's timing views, which cannot model `res_clk`, an output clock generated inside the partition; they are `tool:` rows, and the flat timing stands in. LVS inside the partition and the `levels` check wait for the partition to sign off. `gatesim` failed from random starts on the same false failure of the SRAM model, fixed since. The kit's DRC deck on the chip's GDS had not finished after 95 minutes when this state was committed, and is listed as not run.
+* `psi_chip`: equivalence, structure, routing, grid, antenna, electrical, clocks, power and IR pass, and setup and hold pass everywhere but at the result pads, the pixel port included. The result port's timing, two `constrained` items and one crossing rest on the partition's timing views, which cannot model `res_clk`, an output clock generated inside the partition; they are `tool:` rows, and the flat timing stands in. LVS inside the partition and the `levels` check wait for the partition to sign off. `gatesim` failed from random starts on the same false failure of the SRAM model, fixed since. The kit's DRC deck on the chip's GDS had not finished after two hours when this state was committed, and is listed as not run.
 
 ## Building and testing
 
