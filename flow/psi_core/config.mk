@@ -90,8 +90,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# last hold repair on the routed database with extracted parasitics
-export POST_DETAIL_ROUTE_TCL = $(PSI_FLOW)/eco_hold.tcl
+# last hold repair on the routed database with extracted parasitics, then the result domain's test clock
+export POST_DETAIL_ROUTE_TCL = $(PSI_FLOW)/post_route.tcl
 export PSI_ECO_HOLD_MARGIN = 0.1
+# delay buffers left on the result clock multiplexers' test inputs
+export PSI_TEST_CLOCK_KEEP = 5
 # decap cells go in ahead of detailed routing, so the fillers are plain
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

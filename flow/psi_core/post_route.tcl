@@ -1,0 +1,3 @@
+source $::env(PSI_FLOW)/eco_hold.tcl
+
+source $::env(PSI_FLOW)/eco_test_clock.tcl
