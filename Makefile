@@ -8,7 +8,6 @@ SIGNOFF_CORES ?= 4
 SRAM_SLACK_NS ?= 0.5
 SRAM_CHECK_STAGE ?= 4_cts
 CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl flow/psi_core/*.mk flow/psi_core/constraints/*.sdc))
-CHIP_INPUTS = $(CORE_INPUTS) $(sort $(wildcard flow/psi_chip/*.tcl flow/psi_chip/*.mk flow/psi_chip/*.tsv flow/psi_chip/constraints/*.sdc))
 
 .PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
   reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff clean
