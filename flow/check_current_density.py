@@ -181,7 +181,7 @@ def read_macros(paths):
                 continue
             name = tokens[position + 1]
             position += 2
-            macro = {"size": None, "origin": (0.0, 0.0), "pins": {}}
+            macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "signal_pins": {}}
             while not (tokens[position].upper() == "END" and tokens[position + 1] == name):
                 word = tokens[position].upper()
                 if word == "SIZE":
@@ -199,6 +199,7 @@ def read_macros(paths):
                     position += 2
                     use = None
                     shapes = []
+                    polygon = False
                     while not (tokens[position].upper() == "END" and tokens[position + 1] == pin):
                         word = tokens[position].upper()
                         if word == "USE":
@@ -215,14 +216,18 @@ def read_macros(paths):
                                 elif word == "RECT":
                                     values = [float(token) for token in tokens[end - 4:end]]
                                     shapes.append((layer, values))
-                                elif word == "POLYGON" and use in ("POWER", "GROUND"):
-                                    raise CannotRun(f"{path}: {name} pin {pin} has a polygon, which is not read")
+                                elif word == "POLYGON":
+                                    if use in ("POWER", "GROUND"):
+                                        raise CannotRun(f"{path}: {name} pin {pin} has a polygon, which is not read")
+                                    polygon = True
                                 position = end + 1
                             position += 1
                         else:
                             position = after_semicolon(position)
                     if use in ("POWER", "GROUND"):
                         macro["pins"][pin] = shapes
+                    else:
+                        macro["signal_pins"][pin] = None if polygon else shapes
                     position += 2
                 else:
                     position = after_semicolon(position)
@@ -250,7 +255,7 @@ class Grid:
 
 ORIENTATIONS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
-    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
 }
 
 
@@ -353,8 +358,12 @@ def read_def_vias(tokens, units, lef_vias, layers):
                                   origin_x + offset[0] + half_x + enclosure[0], origin_y + offset[1] + half_y + enclosure[1]])
             rects[top].append([origin_x + offset[2] - half_x - enclosure[2], origin_y + offset[3] - half_y - enclosure[3],
                                origin_x + offset[2] + half_x + enclosure[2], origin_y + offset[3] + half_y + enclosure[3]])
-            vias[name] = {"cut": cut, "cuts": rows * columns, "cut_area": cut_width * cut_height / units ** 2,
-                          "rects": rects, "center": (origin_x, origin_y)}
+            centers = [(origin_x - half_x + (column + 0.5) * cut_width + column * spacing_x,
+                        origin_y - half_y + (row + 0.5) * cut_height + row * spacing_y)
+                       for row in range(rows) for column in range(columns)]
+            vias[name] = {"name": name, "cut": cut, "cuts": rows * columns,
+                          "cut_area": cut_width * cut_height / units ** 2,
+                          "rects": rects, "center": (origin_x, origin_y), "cut_centers": centers}
         else:
             vias[name] = via_from_rects(name, rects, layers, 1.0 / units)
     for name, via in lef_vias.items():
@@ -375,8 +384,9 @@ def via_from_rects(name, rects, layers, um_per_unit):
     y0 = min(box[1] for box in boxes)
     x1 = max(box[2] for box in boxes)
     y1 = max(box[3] for box in boxes)
-    return {"cut": cuts[0], "cuts": len(boxes), "cut_area": min(areas), "rects": rects,
-            "center": ((x0 + x1) / 2, (y0 + y1) / 2)}
+    centers = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in boxes]
+    return {"name": name, "cut": cuts[0], "cuts": len(boxes), "cut_area": min(areas), "rects": rects,
+            "center": ((x0 + x1) / 2, (y0 + y1) / 2), "cut_centers": centers}
 
 
 def read_points(tokens, position):
@@ -389,28 +399,50 @@ def read_points(tokens, position):
 
 
 class Layout:
-    def __init__(self, units):
+    def __init__(self, units, layers):
         self.units = units
+        self.layers = layers
         self.wires = defaultdict(lambda: Grid(BIN_UM * units))
         self.vias = defaultdict(lambda: Grid(BIN_UM * units))
+        self.cuts = defaultdict(lambda: Grid(BIN_UM * units))
         self.via_count = defaultdict(int)
 
     def add_wire(self, net, layer, rectangle):
         self.wires[(net, layer)].add(rectangle, rectangle)
+
+    def split(self, via):
+        # the solver splits a via wider than the node pitch of either metal into one connection a cut,
+        # then merges the ends of those into nearby nodes of each metal
+        if "split" not in via:
+            metals = [self.layers[layer] for layer in via["rects"]
+                      if layer in self.layers and self.layers[layer].kind == "ROUTING"]
+            if len(metals) != 2:
+                raise CannotRun(f"via {via['name']} has {len(metals)} metal layers, expected 2")
+            boxes = [rect for rects in via["rects"].values() for rect in rects]
+            extent = max(max(box[2] for box in boxes) - min(box[0] for box in boxes),
+                         max(box[3] for box in boxes) - min(box[1] for box in boxes))
+            pitch = min(round(2 * node_radius(metal) * self.units) for metal in metals)
+            via["split"] = extent >= pitch
+        return via["split"]
 
     def add_via(self, net, via, x, y):
         center = (x + via["center"][0], y + via["center"][1])
         for layer, rects in via["rects"].items():
             for rect in rects:
                 self.add_wire(net, layer, (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y))
-        self.vias[(net, via["cut"])].add((center[0], center[1], center[0], center[1]), (center, via))
+        if self.split(via):
+            for cut_x, cut_y in via["cut_centers"]:
+                point = (x + cut_x, y + cut_y)
+                self.cuts[(net, via["cut"])].add((point[0], point[1], point[0], point[1]), (point, via))
+        else:
+            self.vias[(net, via["cut"])].add((center[0], center[1], center[0], center[1]), (center, via))
         self.via_count[net] += 1
 
 
 def read_layout(path, lef_vias, layers, macros):
     units, sections = def_sections(path)
     vias = read_def_vias(sections.get("VIAS", []), units, lef_vias, layers)
-    layout = Layout(units)
+    layout = Layout(units, layers)
 
     def via_named(name, where):
         via = vias.get(name)
@@ -511,7 +543,14 @@ def read_layout(path, lef_vias, layers, macros):
             origin = (float(item[position + 2]), float(item[position + 3]))
             orient = item[position + 5]
             size = (macro["size"][0] * units, macro["size"][1] * units)
-            for pin, shapes in macro["pins"].items():
+            pins = list(macro["pins"].items())
+            # a signal pin counts where the DEF ties it to a supply, as a bond pad's is
+            for pin, shapes in macro["signal_pins"].items():
+                if (item[1], pin) in one_instance:
+                    if shapes is None:
+                        raise CannotRun(f"{item[2]} pin {pin} of {item[1]} has a polygon, which is not read")
+                    pins.append((pin, shapes))
+            for pin, shapes in pins:
                 net = one_instance.get((item[1], pin), every_instance.get(pin))
                 if net is None:
                     continue
@@ -575,6 +614,8 @@ def judge(csv_path, net, layers, order, layout, tolerance):
     units = layout.units
     results = []
     counts = defaultdict(int)
+    via_rows = []
+    via_ends = defaultdict(set)
     with open(csv_path, newline="") as stream:
         reader = csv.reader(stream)
         header = next(reader, None)
@@ -617,28 +658,61 @@ def judge(csv_path, net, layers, order, layout, tolerance):
                     raise CannotRun(f"{where}: no single cut layer between {layer0} and {layer1}")
                 if cut.limit is None and not cut.table:
                     raise CannotRun(f"{where}: {cut.name} has no DCCURRENTDENSITY in the technology LEF")
-                radius0 = node_radius(layers[layer0]) * units + tolerance
-                radius1 = node_radius(layers[layer1]) * units + tolerance
-                reach = max(radius0, radius1)
-                candidates = {}
-                grid = layout.vias[(net, cut.name)]
-                for dx in (-reach, 0, reach):
-                    for dy in (-reach, 0, reach):
-                        for center, via in grid.near(point0[0] + dx, point0[1] + dy):
-                            if abs(center[0] - point0[0]) <= radius0 and abs(center[1] - point0[1]) <= radius0 \
-                                    and abs(center[0] - point1[0]) <= radius1 and abs(center[1] - point1[1]) <= radius1:
-                                candidates[center] = via
-                if not candidates:
-                    raise CannotRun(f"{where}: no {cut.name} via of {net} near ({x0:g}, {y0:g})")
-                # nearby vias may share a node, so the fewest cuts among them carry the current
-                via = min(candidates.values(), key=lambda entry: entry["cuts"])
-                limit = cut.limit_for(via["cut_area"])
-                percent = 100 * current_ma / via["cuts"] / limit
-                counts["via"] += 1
-                results.append((percent, net, cut.name, "via", current_ma, f"{via['cuts']} cuts", limit, (x0, y0, x1, y1)))
+                via_ends[(cut.name, layer0)].add(point0)
+                via_ends[(cut.name, layer1)].add(point1)
+                via_rows.append((where, cut, layer0, layer1, point0, point1, current_ma, (x0, y0, x1, y1)))
+
+    # nodes that the solver kept at the ends of its via connections
+    kept = defaultdict(lambda: Grid(BIN_UM * units))
+    for key, points in via_ends.items():
+        for point in points:
+            kept[key].add((point[0], point[1], point[0], point[1]), point)
+
+    for where, cut, layer0, layer1, point0, point1, current_ma, (x0, y0, x1, y1) in via_rows:
+        radius0 = node_radius(layers[layer0]) * units + tolerance
+        radius1 = node_radius(layers[layer1]) * units + tolerance
+        candidates = around(layout.vias[(net, cut.name)], point0, point1, radius0, radius1)
+        cuts = around(layout.cuts[(net, cut.name)], point0, point1, radius0, radius1)
+        if not candidates and not cuts:
+            raise CannotRun(f"{where}: no {cut.name} via of {net} near ({x0:g}, {y0:g})")
+        # nearby vias may share a node, so the fewest cuts among them carry the current
+        choices = [(via["cuts"], via["cut_area"], "via") for via in candidates.values()]
+        if cuts:
+            # a cut of a split via that another kept node could also have taken is left out,
+            # so the count never exceeds the solver's
+            own = [point for point in cuts
+                   if not taken(kept[(cut.name, layer0)], point, point0, radius0)
+                   and not taken(kept[(cut.name, layer1)], point, point1, radius1)]
+            choices.append((max(1, len(own)), min(via["cut_area"] for via in cuts.values()), "split"))
+        number_of_cuts, cut_area, source = min(choices, key=lambda choice: choice[0])
+        limit = cut.limit_for(cut_area)
+        percent = 100 * current_ma / number_of_cuts / limit
+        counts["via"] += 1
+        results.append((percent, net, cut.name, source, current_ma, f"{number_of_cuts} cuts", limit, (x0, y0, x1, y1)))
     if not results:
         raise CannotRun(f"{csv_path} holds no segment")
     return results, counts
+
+
+def around(grid, point0, point1, radius0, radius1):
+    reach = max(radius0, radius1)
+    found = {}
+    for dx in (-reach, 0, reach):
+        for dy in (-reach, 0, reach):
+            for center, via in grid.near(point0[0] + dx, point0[1] + dy):
+                if abs(center[0] - point0[0]) <= radius0 and abs(center[1] - point0[1]) <= radius0 \
+                        and abs(center[0] - point1[0]) <= radius1 and abs(center[1] - point1[1]) <= radius1:
+                    found[center] = via
+    return found
+
+
+def taken(grid, point, own, radius):
+    for dx in (-radius, 0, radius):
+        for dy in (-radius, 0, radius):
+            for other in grid.near(point[0] + dx, point[1] + dy):
+                if other != own and abs(other[0] - point[0]) <= radius and abs(other[1] - point[1]) <= radius:
+                    return True
+    return False
 
 
 def wire_width(grid, point0, point1, tolerance):
