@@ -434,6 +434,24 @@ module psi_chip_tb;
     res_ready = ready_now;
   end
 
+  // result data on the falling res_clk edge
+  // The chip's constraints time res_data and res_valid against the falling res_clk edge that leaves
+  // with them (a multicycle of 0 for setup and -1 for hold), so they may change only near that edge
+  // and never near the rising one, a core period away.
+  real last_result_fall = -1.0;
+
+  always @(negedge res_clk)
+    last_result_fall = $realtime;
+
+  always @(res_data or res_valid) begin
+    real since_fall;
+    since_fall = $realtime - last_result_fall;
+    if (outputs_checked && rst_n && !test_mode && last_result_fall > release_time
+        && ($realtime < tx_quiet_start || $realtime > tx_quiet_end))
+      same_edge_result: assert (since_fall < 0.25 * core_period || since_fall > 1.75 * core_period)
+        else fail($sformatf("result port changed %0.3f ns after the falling res_clk edge", since_fall));
+  end
+
   // chip reset holds the result port
   always @(negedge core_clk) begin
     if (outputs_checked && !rst_n && res_valid)
