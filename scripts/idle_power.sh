@@ -77,6 +77,15 @@ for window in idle load; do
     grep -q "^activity from" "$work/$window.log" || fail "$window window run ended before its window"
 done
 
+# read_vcd stops on the values of real variables ("stoll"), such as the SRAM model's access times, so
+# those variables leave the files; the power comes from the nets alone
+for window in idle load; do
+    awk '$1 == "$var" && $2 == "real" { real[$4] = 1; next }
+         /^r/ && ($2 in real) { next }
+         { print }' "$work/$window.vcd" > "$work/$window.nets.vcd" || fail "$window window's real variables not removed"
+    mv -f "$work/$window.nets.vcd" "$work/$window.vcd"
+done
+
 # power of both windows
 PSI_POWER_ODB=$results/6_final.odb \
 PSI_POWER_SPEF=$results/6_final.spef \
