@@ -149,7 +149,7 @@ clock              source                                                 period
 ``res_clk``        generated clock on output port ``res_clk``             17.39 ns
 =================  =====================================================  ==========
 
-The result data registers launch on the rising edge of ``res_clk_int``. The forwarded clock is its complement, made by an inverter at the data registers' clock leaf and passed through the same cell types as the data: the test-mode multiplexer, the port buffer and a 16 mA pad among the data pads. The ``res_ready`` register samples on the falling edge of ``res_clk_int`` through an inverted clock, and the next rising edge launches the beat for edge n + 2. The output window is checked against the falling ``res_clk`` edge that the same ``res_clk_int`` edge produces (a multicycle of 0 for setup and -1 for hold), because the forwarded clock is the complement of ``res_clk_int`` taken at the data registers' own clock leaf, so data and clock always leave on one edge. In test mode ``psi_clock_mux`` instances replace ``pix_clk`` and both phases of ``res_clk_int`` by ``core_clk``, so every flip-flop is clocked on the rising edge of one clock during scan.
+The result data registers launch on the rising edge of ``res_clk_int``. The forwarded clock is its complement, made by an inverter at the data registers' clock leaf and passed through the same cell types as the data: the test-mode multiplexer, the port buffer and a 16 mA pad among the data pads. The ``res_ready`` register samples on the falling edge of ``res_clk_int`` through an inverted clock, and the next rising edge launches the beat for edge n + 2. The output window is checked against the falling ``res_clk`` edge that the same ``res_clk_int`` edge produces (a multicycle of 0 for setup and -1 for hold), because the forwarded clock is the complement of ``res_clk_int`` taken at the data registers' own clock leaf, so data and clock always leave on one edge. The bench's ``same_edge_result`` assertion holds this in simulation: ``res_data`` and ``res_valid`` may change only within a quarter core period of a falling ``res_clk`` edge. In test mode ``psi_clock_mux`` instances replace ``pix_clk`` and both phases of ``res_clk_int`` by ``core_clk``, so every flip-flop is clocked on the rising edge of one clock during scan.
 
 ``rst_n`` is released through one ``psi_reset_sync`` in each clock domain. The soft resets are synchronous in the core and result clock domains. The receiver reset reaches the ``pix_clk`` side through that domain's ``psi_reset_sync``. In test mode every asynchronous reset is taken from ``rst_n`` through a multiplexer and the soft resets are held off, so no scan flip-flop can reset others during shift.
 

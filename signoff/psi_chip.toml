@@ -1,5 +1,7 @@
 include = "signoff/psi_chip.limits.toml"
 design = "design.json"
+# the kit's DRC deck takes hours on the whole chip with the partition and its memories drawn in
+patience = 4
 
 # flow variants under build, for trial runs
 [vars]
