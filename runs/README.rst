@@ -18,6 +18,7 @@ r05    5            detailed routing        0.00       0.00       -0.63      0  
 r06a   5            detailed routing                                                               see r06
 r06    5            GDS, whole sign-off     met        0.00       met        0         0      1,567,240 (55.1%)
 r07    5            GDS, whole sign-off     +0.358     0.00       +0.035     0         0      1,574,070 (55.4%)
+r08    5            GDS, whole sign-off     +0.359     0.00       +0.036     0         0      1,573,343 (55.3%)
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
@@ -29,3 +30,4 @@ Records:
 * r05_first_route.rst: the first routing of the partition, clean, with hold misses on the east macros' data inputs.
 * r06_outline_freeze.rst: the frozen outline at 52%, the memories clocked early and the hold ECO after routing.
 * r07_clean_route.rst: the ECO without in-session extraction, with capacitance and antenna repair, and the chip around the partition.
+* r08_test_clock.rst: the result domain's test clock taken off its delay chain by ECO, the partition signed off, and the chip's fill on the drawing grid.

@@ -1,14 +1,23 @@
 name,figure,value
-psi_core,cell_area_um2,804882
+psi_core,bench_cycles,58014
+psi_core,bench_idle_end_ns,359361
+psi_core,bench_idle_start_ns,320700
+psi_core,bench_latency_margin_cycles,2.62
+psi_core,bench_load_end_ns,88591
+psi_core,bench_load_start_ns,45241
+psi_core,bench_pixels_per_kcycle,999
+psi_core,bench_stress_dropped_pixels,0
+psi_core,cell_area_um2,804157
 psi_core,core_area_um2,2.8428e+06
 psi_core,die_area_um2,2.8428e+06
 psi_core,excepted_endpoints,2132
 psi_core,exceptions,14
-psi_core,hold_slack_ns,0.035471
+psi_core,hold_slack_ns,0.035637
 psi_core,max_delays_ns,8.695
 psi_core,multicycles,-1
 psi_core,period_ns,8.695
-psi_core,power_mw,59.6875
-psi_core,setup_slack_ns,0.35841
+psi_core,power_mw,59.3641
+psi_core,setup_slack_ns,0.359359
 psi_core,synth_cells,48920
 psi_core,timed_endpoints,42240
+psi_core,wire_length_um,2.08561e+06
