@@ -19,7 +19,20 @@ constraints   one set for each mode, under ``flow/psi_core/constraints``        
 
 ``make final`` takes the partition through OpenROAD-flow-scripts to its routed and filled database, and writes the netlist, the parasitics and the GDS, with the SRAM layouts merged in, to the results of the flow variant that ``PSI_CORE_VARIANT`` names (``base`` unless set). ``make psi_core-views`` then writes the abstract and one timing model for each corner, each corner in an OpenROAD session of its own, from the stage that ``PSI_CORE_ABSTRACT_SOURCE`` names (``6_final`` unless set, while ``make chip-floorplan`` uses the clock-tree stage). It copies them to the views folder, from which the chip's flow reads them through ``CORE_LEF`` and ``CORE_LIBS``. The chip's flow takes the partition's GDS from the same variant through ``CORE_GDS``.
 
-The timing models are written with the flow's own constraints and parasitics. They carry the partition's clock insertion delays and the setup and hold arcs of the pixel inputs, but no arcs for ``res_data``, ``res_valid`` and ``res_ready``, which are timed against ``res_clk_int``, a clock generated inside the partition. The top's own timing therefore cannot judge the result port, and only the flat timing over both levels does.
+The timing models are written with the flow's own constraints and parasitics. They carry the partition's clock insertion delays and the setup and hold arcs of the pixel inputs. ``write_timing_model`` writes no arc for outputs launched by a clock generated inside the block, so the result port's arcs are measured in a further OpenROAD session for each corner on the same database (``flow/abstract/result_arcs.tcl``, without derates or uncertainty, as the models are written) and written into each model (``flow/abstract/result_arcs.py``, which stops on incomplete measures or a model that has them already):
+
+=================  =========================================================================  =================
+pin                arc                                                                        with
+=================  =========================================================================  =================
+``res_clk``        from the rising ``core_clk`` edge, against the pin's load                  ``test_mode`` = 0
+``res_clk``        from ``core_clk`` through the test multiplexer, against the pin's load     ``test_mode`` = 1
+``res_data``       from the falling ``res_clk`` edge at the pin, against ``res_clk``'s slew   ``test_mode`` = 0
+                   and the pin's load
+``res_valid``      as ``res_data``                                                            ``test_mode`` = 0
+``res_ready``      setup and hold against the rising ``res_clk`` edge at the pin              ``test_mode`` = 0
+=================  =========================================================================  =================
+
+The arcs that ``write_timing_model`` gives ``res_data`` are those of the scan outputs and hold with ``test_mode`` = 1 only. At the chip, ``flow/psi_chip/constraints/psi_chip_views.sdc`` defines ``res_clk_pin`` on the partition's ``res_clk`` pin and checks the outputs against the falling ``res_clk`` edge at the pad that the same edge of ``res_clk_pin`` makes, and ``psi_chip_views_shift.sdc`` states that ``res_valid`` is low in scan. Sign-off reads these with the chip's own constraints, while the flat timing reads the partition's clocks instead (``flow/flat``). The ``res_data`` arcs depend on the slew of ``res_clk`` at the partition's pin, which the top's load sets, so the delay between clock and data at the pins follows the top's routes as it does in the flat timing.
 
 The flow's SPEF is one extraction with the kit's nominal RC rules, and the flat timing over both levels (``make flat-timing``) reads it at both corners with each level's netlist written from its final database. Sign-off extracts each level again for each corner, with maximum RC at the slow corner and minimum RC at the fast one.
 

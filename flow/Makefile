@@ -54,11 +54,28 @@ PSI_CORE_ABSTRACT_SOURCE ?= 6_final
 PSI_CORE_VIEWS = $(PSI_CORE_ROOT)/build/psi_core/views
 
 .PHONY: psi_core-views psi_chip-floorplan psi_chip-place psi_chip-route psi_chip-finish
+# the result port's arcs are measured on the same database and written into each view (flow/abstract)
+PSI_STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+PSI_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+PSI_CORE_ABSTRACT_SPEF = $(if $(filter 6_final,$(PSI_CORE_ABSTRACT_SOURCE)),$(PSI_CORE_RESULTS)/6_final.spef)
+
 psi_core-views:
 	mkdir -p $(PSI_CORE_VIEWS)
 	for corner in slow typ fast; do \
 	  $(PSI_CORE_ORFS) ABSTRACT_SOURCE=$(PSI_CORE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(PSI_CORE_RESULTS)/psi_core_$$corner.lib $(PSI_CORE_VIEWS)/; \
+	  case $$corner in \
+	    slow) cells=slow_1p08V_125C; srams=slow_1p08V_125C ;; \
+	    typ) cells=typ_1p20V_25C; srams=typ_1p20V_25C ;; \
+	    fast) cells=fast_1p32V_m40C; srams=fast_1p32V_m55C ;; \
+	  esac; \
+	  PSI_ARCS_LIBS="$(PSI_STDCELL_LIB)_$$cells.lib $(PSI_SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_$$srams.lib $(PSI_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_$$srams.lib" \
+	  PSI_ARCS_ODB=$(PSI_CORE_RESULTS)/$(PSI_CORE_ABSTRACT_SOURCE).odb PSI_ARCS_SPEF=$(PSI_CORE_ABSTRACT_SPEF) \
+	  PSI_ARCS_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  PSI_ARCS_OUT=$(PSI_CORE_VIEWS)/result_arcs_$$corner.tsv \
+	    openroad -exit -no_init -no_splash -threads 4 $(PSI_CORE_ROOT)/flow/abstract/result_arcs.tcl || exit 1; \
+	  python3 $(PSI_CORE_ROOT)/flow/abstract/result_arcs.py $(PSI_CORE_VIEWS)/psi_core_$$corner.lib \
+	    $(PSI_CORE_VIEWS)/result_arcs_$$corner.tsv || exit 1; \
 	done
 	cp $(PSI_CORE_RESULTS)/psi_core.lef $(PSI_CORE_VIEWS)/
 	tclsh $(PSI_CORE_ROOT)/flow/psi_core/abstract_fix.tcl $(PSI_CORE_VIEWS)/psi_core.lef 0.1807

@@ -7,6 +7,7 @@ patience = 4
 [vars]
 chip_variant = "base"
 core_variant = "base"
+core_views = "views"
 
 [files]
 synth = "build/psi_chip/results/ihp-sg13g2/psi_chip/$chip_variant/1_2_yosys.v"
@@ -22,6 +23,12 @@ uncertainty_ns = [0.05, 0.3]
 [[timing.clock]]
 name = "res_clk"
 modes = ["func", "mbist"]
+uncertainty_ns = [0.05, 0.05]
+
+[[timing.clock]]
+name = "res_clk_pin"
+modes = ["func", "mbist"]
+period_ns = 17.39
 uncertainty_ns = [0.05, 0.05]
 
 [[timing.port]]
@@ -50,22 +57,22 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # modes
 [[mode]]
 name = "func"
-sdc = ["flow/psi_chip/constraints/psi_chip_func.sdc"]
+sdc = ["flow/psi_chip/constraints/psi_chip_func.sdc", "flow/psi_chip/constraints/psi_chip_views.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/psi_chip/constraints/psi_chip_shift.sdc"]
+sdc = ["flow/psi_chip/constraints/psi_chip_shift.sdc", "flow/psi_chip/constraints/psi_chip_views_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["flow/psi_chip/constraints/psi_chip_func.sdc"]
+sdc = ["flow/psi_chip/constraints/psi_chip_func.sdc", "flow/psi_chip/constraints/psi_chip_views.sdc"]
 
 # hardened partition and its memories
 [[macro]]
 name = "psi_core"
-lef = "build/psi_core/views/psi_core.lef"
+lef = "build/psi_core/$core_views/psi_core.lef"
 gds = "build/psi_core/results/ihp-sg13g2/psi_core/$core_variant/6_final.gds"
-lib = { slow = "build/psi_core/views/psi_core_slow.lib", typical = "build/psi_core/views/psi_core_typ.lib", fast = "build/psi_core/views/psi_core_fast.lib" }
+lib = { slow = "build/psi_core/$core_views/psi_core_slow.lib", typical = "build/psi_core/$core_views/psi_core_typ.lib", fast = "build/psi_core/$core_views/psi_core_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

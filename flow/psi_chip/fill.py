@@ -54,12 +54,13 @@ for instance in top.each_inst():
 cells.merge()
 device_area = inside - cells.sized(um(2.0))
 
-# Activ squares with GatPoly bars across them, as in the kit's own fill; each bar overhangs its square by
-# 0.2 um on either side (GFil.j asks 0.18), and bars stand 0.8 um apart (GFil.c)
+# Activ squares with two GatPoly bars across each, in one cell, so that every bar ends beyond its square's
+# sides by 0.2 um (GFil.j asks 0.18) and lies within its square's height; bars stand 0.8 um apart (GFil.c).
+# With bars on a grid of their own (run r08) they met the squares' top and bottom edges 6,420 times.
 activ = fill_cell("Activ_FILL_CELL", 1, 22, 3.8, 4.0, 0.2)
+for bottom in (0.2, 2.4):
+    activ.shapes(layout.layer(5, 22)).insert(pya.Box(0, um(bottom), um(4.2), um(bottom + 1.4)))
 top.fill_region(device_area, activ.cell_index(), pya.Box(0, 0, um(5.0), um(5.0)), pya.Point(0, 0))
-gatpoly = fill_cell("GatPoly_FILL_CELL", 5, 22, 4.2, 1.4)
-top.fill_region(device_area, gatpoly.cell_index(), pya.Box(0, 0, um(5.0), um(2.2)), pya.Point(0, 0))
 print(f"fill: Activ and GatPoly in {device_area.area() * layout.dbu ** 2 / 1e6:.3f} mm2 outside the cells")
 
 # the kit's pad and memory cells hold shapes off the 5 nm drawing grid, and fill placed against them

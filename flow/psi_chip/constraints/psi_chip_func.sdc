@@ -47,10 +47,8 @@ set_input_delay -clock res_clk -min 0.0 [get_ports res_ready]
 set result_outputs [get_ports {res_data[*] res_valid}]
 set_output_delay -clock res_clk -clock_fall -max -1.5 $result_outputs
 set_output_delay -clock res_clk -clock_fall -min 1.5 $result_outputs
-# data and forwarded clock leave on the same core_clk edge inside psi_core, so setup and hold are both checked against that edge's falling res_clk;
-# the bench's same_edge_result assertion holds the outputs to changes near the falling edge only
-set_multicycle_path -setup 0 -from [get_clocks core_clk] -to $result_outputs
-set_multicycle_path -hold -1 -from [get_clocks core_clk] -to $result_outputs
+# the clock that launches them is defined with the partition's views (psi_chip_views.sdc) or its own
+# clocks (flow/flat), and so are the multicycles that check them against the falling res_clk edge
 
 # reset
 # rst_n is asserted asynchronously and released through a psi_reset_sync in each domain, so its paths are bounded only
