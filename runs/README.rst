@@ -30,4 +30,4 @@ Records:
 * r05_first_route.rst: the first routing of the partition, clean, with hold misses on the east macros' data inputs.
 * r06_outline_freeze.rst: the frozen outline at 52%, the memories clocked early and the hold ECO after routing.
 * r07_clean_route.rst: the ECO without in-session extraction, with capacitance and antenna repair, and the chip around the partition.
-* r08_test_clock.rst: the result domain's test clock taken off its delay chain by ECO, the partition signed off, and the chip's fill on the drawing grid.
+* r08_test_clock.rst: the result domain's test clock taken off its delay chain by ECO, the partition's views with result-port arcs, the chip's fill on the drawing grid, and both levels signed off.

@@ -1,7 +1,7 @@
 r08: the result domain's test clock and the chip's fill on the drawing grid
 ===========================================================================
 
-r08 is r07 with two changes after routing, one at each level, taken from what r07's sign-off runs reported. The RTL, the outline, placement, the clock tree and the routing up to the hold ECO are those of r07.
+r08 is r07 with changes after routing at both levels and new partition views, taken from what r07's sign-off runs reported. The RTL, the outline, placement, the clock tree and the routing up to the hold ECO are those of r07.
 
 Partition: the test clock of the result domain
 ----------------------------------------------
@@ -72,3 +72,41 @@ idle standard-cell power                    25.8%              25.49% (limit 15%
 ==========================================  =================  =================
 
 In the idle window (typical corner) the clock network takes 10.26 mW (58.8% of 17.46 mW, 1.18 mW of it in the tree builder's 64 delay buffers) and the flip-flops 7.16 mW (41.0%), read with ``report_power`` on the idle window's activity.
+
+Chip: result-port arcs in the partition's views
+-----------------------------------------------
+
+With the partition signed off, a first whole run of the chip (on the views as ``write_timing_model`` wrote them) passed LVS inside the partition and ``levels``, and failed where r07's had::
+
+  output_setup/func/slow_1p08V_125C: -16.965 ns (at least 0), u_core/res_data[0] to res_data[0]; 8 of 8 endpoints miss
+  clock/func: 1 register clock pins have no clock: u_core/res_clk
+  endpoints/func: 1 endpoints are unconstrained: res_valid
+  unlisted/func: 1 crossings with no [[crossing]] entry: u_core.res_valid (asynchronous) to res_valid (core_clk)
+
+The views had no arc for ``res_valid``, only the scan path's arcs from ``core_clk`` for ``res_data``, and arcs of ``res_clk`` to itself. ``make psi_core-views`` now measures the result port on the partition's final database in one OpenROAD session for each corner (``flow/abstract/result_arcs.tcl``) and writes the arcs into each view (``flow/abstract/result_arcs.py``): ``res_clk`` from the rising ``core_clk`` edge (5.62 ns at the slow corner into 1 fF), the data outputs from the falling ``res_clk`` edge at the pin, against the clock's slew and their own load, and setup and hold for ``res_ready`` against the rising edge, each under its ``test_mode`` condition, which OpenSTA was seen to honour with case analysis on a small example first. ``flow/psi_chip/constraints/psi_chip_views.sdc`` defines ``res_clk_pin`` on the partition's pin with the same-edge multicycles, and ``psi_chip_views_shift.sdc`` states ``res_valid`` low in scan. ``signoff --only slack,constrained,crossings`` then passed at the chip with a worst setup slack of +0.858 ns.
+
+The same run's DRC, with the partition now a black box, took 21 minutes and found one rule broken outside the partition::
+
+  rule/GFil.j: 6420 of 'Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18' at (1847.10, 2145.00) in psi_chip ...
+
+The project's GatPoly fill bars stood on a grid of their own and met the Activ squares' top and bottom edges. The bars are now drawn in the Activ fill cell, two to a square within its height and 0.2 um beyond its sides; the kit's extra deck on a small example flags a bar that ends on a square's edge and passes the new cell.
+
+The chip was built again around the new views (``make chip``'s stages, with the new fill) and run whole:
+
+::
+
+  SIGNOFF PASS psi_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==========================================  =================  =================
+figure                                      r07                r08
+==========================================  =================  =================
+``signoff`` verdict, psi_chip               no verdict         PASS
+chip DRC, kit's deck with extra rules       not finished       pass, 22 minutes
+result pads, output setup, slow / fast      -16.97 ns          +0.858 / +0.949 ns
+result pads, output hold, worst             not judged         +0.733 ns
+chip power, typical                         65.9 mW            65.5 mW
+chip static drop, VDD                       0.26%              0.26%
+current density, chip / partition           not judged / 17.2% 49.9% / 16.9%
+==========================================  =================  =================
+
+The chip's whole run took 35 minutes on 6 threads. A first whole run on the r07 views (before the result arcs and the fill cell) ended ``SIGNOFF FAIL`` on ``rule/GFil.j`` alone, with the three result-port items open on the pending list, which have since gone from it.
