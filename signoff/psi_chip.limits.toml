@@ -95,3 +95,8 @@ min = 0
 [[goal]]
 figure = "bench_stress_dropped_pixels"
 max = 0
+
+# die from the frozen partition outline and the 64-pad ring: 2490 x 2490 um
+[[goal]]
+figure = "die_area_um2"
+max = 6200101

@@ -51,3 +51,8 @@ uncertainty_ns = [0.05, 0.3]
 name = "res_clk"
 modes = ["func", "mbist"]
 period_ns = 17.39
+
+# outline frozen with the RTL: 52% utilization, 1686.24 x 1685.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 2842800
