@@ -2,6 +2,7 @@ module psi_async_fifo #(
   parameter WIDTH = 34,
   parameter ADDR_WIDTH = 4
 ) (
+  input  wire             test_enable,
   input  wire             wr_clk,
   input  wire             wr_rst_n,
   input  wire             wr_en,
@@ -39,7 +40,17 @@ module psi_async_fifo #(
     end
   end
 
-  always @(posedge wr_clk) begin
+  // storage, clocked only by a write
+  wire storage_clk;
+
+  psi_clock_gate u_cg_storage (
+    .clk         (wr_clk),
+    .enable      (wr_push),
+    .test_enable (test_enable),
+    .gclk        (storage_clk)
+  );
+
+  always @(posedge storage_clk) begin
     if (wr_push)
       storage[wr_binary[ADDR_WIDTH-1:0]] <= wr_data;
   end

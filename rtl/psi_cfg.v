@@ -4,6 +4,7 @@ module psi_cfg #(
   input  wire        clk,
   input  wire        rst_n,
   input  wire        test_mode,
+  input  wire        test_enable,
 
   input  wire        pkt_valid,
   input  wire [31:0] pkt_data,
@@ -166,7 +167,17 @@ module psi_cfg #(
     end
   end
 
-  always @(posedge clk) begin
+  // request fields, clocked only by a packet; the flags above say when they are read
+  wire request_clk;
+
+  psi_clock_gate u_cg_request (
+    .clk         (clk),
+    .enable      (pkt_valid),
+    .test_enable (test_enable),
+    .gclk        (request_clk)
+  );
+
+  always @(posedge request_clk) begin
     req_tag    <= pkt_tag;
     req_addr   <= pkt_addr;
     req_word   <= pkt_word;
@@ -175,8 +186,26 @@ module psi_cfg #(
     req_hcoef  <= in_hcoef_block;
   end
 
+  // register bank, clocked only in the cycle after a write to it
+  // every gate over flip-flops with a reset is also open during the reset, which then clocks in the reset value too
+  wire write_bank = write_threshold |
+                    write_mod_min |
+                    write_amp_shift |
+                    write_tilt_mode |
+                    (|write_vcoef) |
+                    (|write_hcoef) |
+                    !rst_n;
+  wire bank_clk;
+
+  psi_clock_gate u_cg_bank (
+    .clk         (clk),
+    .enable      (write_bank),
+    .test_enable (test_enable),
+    .gclk        (bank_clk)
+  );
+
   // shadow registers
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= 16'h0100;
       mod_min   <= 10'h010;
@@ -200,7 +229,7 @@ module psi_cfg #(
     for (j = 0; j < 5; j = j + 1) begin : g_vcoef
       reg [7:0] value;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge bank_clk or negedge rst_n) begin
         if (!rst_n)
           value <= VCOEF_RESET[8*j +: 8];
         else if (write_vcoef[j])
@@ -214,7 +243,7 @@ module psi_cfg #(
       if (j < FILTER_TAPS) begin : g_tap
         reg [9:0] value;
 
-        always @(posedge clk or negedge rst_n) begin
+        always @(posedge bank_clk or negedge rst_n) begin
           if (!rst_n)
             value <= HCOEF_RESET[10*j +: 10];
           else if (write_hcoef[j])
@@ -280,8 +309,25 @@ module psi_cfg #(
   reg [15:0] dropped_records;
   reg [15:0] suppressed_peaks;
 
+  // counters, clocked only by an event or a write to one of them
+  wire count_enable = write_pixels |
+                      write_records |
+                      write_suppressed |
+                      pix_drop_inc |
+                      rec_drop_inc |
+                      sup_inc |
+                      !rst_n;
+  wire count_clk;
+
+  psi_clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_enable),
+    .gclk        (count_clk)
+  );
+
   // a write clears a counter, and an event in the same cycle is kept as the first count
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n)
       dropped_pixels <= 16'd0;
     else if (write_pixels)
@@ -290,7 +336,7 @@ module psi_cfg #(
       dropped_pixels <= dropped_pixels + 16'd1;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n)
       dropped_records <= 16'd0;
     else if (write_records)
@@ -299,7 +345,7 @@ module psi_cfg #(
       dropped_records <= dropped_records + 16'd1;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n)
       suppressed_peaks <= 16'd0;
     else if (write_suppressed)

@@ -4,6 +4,7 @@ module psi_frame (
   input  wire        soft_rst_rx,
   input  wire        soft_rst_pipe,
   input  wire        soft_rst_any,
+  input  wire        test_enable,
 
   input  wire        px_valid,
   input  wire [31:0] px_data,
@@ -154,8 +155,17 @@ module psi_frame (
     end
   end
 
-  // line number and status counters, kept through soft resets
-  always @(posedge clk or negedge rst_n) begin
+  // line number and status counters, kept through soft resets and clocked only by their events
+  wire count_clk;
+
+  psi_clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (new_frame | line_ended | frame_started | !rst_n),
+    .test_enable (test_enable),
+    .gclk        (count_clk)
+  );
+
+  always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_number <= 12'd0;
       line_count <= 16'd0;
@@ -205,7 +215,16 @@ module psi_frame (
   end
 
   // a one-line frame takes its last pixel plus 16 cycles as the period
-  always @(posedge clk) begin
+  wire line_clk;
+
+  psi_clock_gate u_cg_line (
+    .clk         (clk),
+    .enable      (line_first | line_last),
+    .test_enable (test_enable),
+    .gclk        (line_clk)
+  );
+
+  always @(posedge line_clk) begin
     if (line_first && !new_frame)
       period <= line_timer;
     else if (line_last && (line_number == 12'd0))
@@ -247,7 +266,16 @@ module psi_frame (
     end
   end
 
-  always @(posedge clk) begin
+  wire release_clk;
+
+  psi_clock_gate u_cg_release (
+    .clk         (clk),
+    .enable      (pass_start | flush_releasing),
+    .test_enable (test_enable),
+    .gclk        (release_clk)
+  );
+
+  always @(posedge release_clk) begin
     if (pass_start) begin
       release_index <= 10'd1;
       release_error <= error_step;
@@ -274,7 +302,16 @@ module psi_frame (
       slot_valid <= accept || release_now;
   end
 
-  always @(posedge clk) begin
+  wire slot_clk;
+
+  psi_clock_gate u_cg_slot (
+    .clk         (clk),
+    .enable      (accept | release_now),
+    .test_enable (test_enable),
+    .gclk        (slot_clk)
+  );
+
+  always @(posedge slot_clk) begin
     if (accept) begin
       slot_x <= accept_index;
       slot_line <= new_frame ? 12'd0 : line_number;

@@ -8,6 +8,7 @@ module psi_rx (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        soft_rst,
+  input  wire        test_enable,
 
   output reg         pkt_valid,
   output wire [31:0] pkt_data,
@@ -32,7 +33,17 @@ module psi_rx (
     end
   end
 
-  always @(posedge pix_clk) begin
+  // the data register is clocked only by a valid beat, the only one that the fifo stores
+  wire capture_clk;
+
+  psi_clock_gate u_cg_capture (
+    .clk         (pix_clk),
+    .enable      (pix_valid),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
     in_data <= pix_data;
   end
 
@@ -59,6 +70,7 @@ module psi_rx (
     .WIDTH(34),
     .ADDR_WIDTH(4)
   ) u_fifo (
+    .test_enable(test_enable),
     .wr_clk(pix_clk),
     .wr_rst_n(pix_rst_n),
     .wr_en(in_valid),
@@ -118,7 +130,16 @@ module psi_rx (
     end
   end
 
-  always @(posedge clk) begin
+  wire word_clk;
+
+  psi_clock_gate u_cg_word (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gclk        (word_clk)
+  );
+
+  always @(posedge word_clk) begin
     if (pop && fifo_out[33])
       packet_word <= fifo_out[31:0];
     if (pop && !fifo_out[33])

@@ -3,6 +3,7 @@ module psi_tx (
     input  wire        rst_n,
     input  wire        soft_rst,
     input  wire        test_mode,
+    input  wire        test_enable,
     input  wire        rec_valid,
     // verilator lint_off UNUSEDSIGNAL
     input  wire [47:0] rec_data,
@@ -104,10 +105,31 @@ module psi_tx (
         end
     end
 
-    always @(posedge clk) begin
+    // queue storage, clocked only by a push
+    wire record_clk;
+    wire reply_clk;
+
+    psi_clock_gate u_cg_record (
+        .clk         (clk),
+        .enable      (record_push),
+        .test_enable (test_enable),
+        .gclk        (record_clk)
+    );
+
+    psi_clock_gate u_cg_reply (
+        .clk         (clk),
+        .enable      (reply_push),
+        .test_enable (test_enable),
+        .gclk        (reply_clk)
+    );
+
+    always @(posedge record_clk) begin
         if (record_push) begin
             record_entry[record_write[1:0]] <= rec_data[46:0];
         end
+    end
+
+    always @(posedge reply_clk) begin
         if (reply_push) begin
             reply_entry[reply_write[1:0]] <= {rep_data[43:32], rep_data[16:0]};
         end
@@ -204,7 +226,17 @@ module psi_tx (
     wire [2:0] record_head_index = launched ? record_head_if_ready : record_read;
     wire [2:0] reply_head_index = launched ? reply_head_if_ready : reply_read;
 
-    always @(posedge clk or negedge rst_n) begin
+    // the serialiser is clocked only at the edges where the result clock falls, and during reset
+    wire serial_clk;
+
+    psi_clock_gate u_cg_serial (
+        .clk         (clk),
+        .enable      (falling_phase | !rst_n),
+        .test_enable (test_enable),
+        .gclk        (serial_clk)
+    );
+
+    always @(posedge serial_clk or negedge rst_n) begin
         if (!rst_n) begin
             offer <= 1'b0;
             offer_reply <= 1'b0;
@@ -228,7 +260,7 @@ module psi_tx (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge serial_clk) begin
         if (falling_phase) begin
             offer_byte <= byte_next;
         end
