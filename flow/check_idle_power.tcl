@@ -9,7 +9,16 @@ proc fail {message} {
 }
 
 # inputs
-foreach name {PSI_POWER_ODB PSI_POWER_SPEF PSI_POWER_SDC PSI_POWER_IDLE_VCD PSI_POWER_LOAD_VCD} {
+# an empty PSI_POWER_SPEF takes the wires from the placement, for a stage before routing
+set spef ""
+if {[info exists ::env(PSI_POWER_SPEF)]} {
+  set spef $::env(PSI_POWER_SPEF)
+}
+if {$spef != "" && ![file readable $spef]} {
+  puts "FAIL PSI_POWER_SPEF names no readable file"
+  exit 1
+}
+foreach name {PSI_POWER_ODB PSI_POWER_SDC PSI_POWER_IDLE_VCD PSI_POWER_LOAD_VCD} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "FAIL $name names no readable file"
     exit 1
@@ -36,12 +45,17 @@ foreach corner {typ slow} suffix {typ_1p20V_25C slow_1p08V_125C} {
   }
 }
 
-# routed partition
+# partition, routed or with its clock tree
 read_db $::env(PSI_POWER_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(PSI_POWER_SDC)
-foreach corner {typ slow} {
-  read_spef -corner $corner $::env(PSI_POWER_SPEF)
+if {$spef != ""} {
+  foreach corner {typ slow} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
 }
 
 # read_vcd compares each clock's period with the activity, and the generated clocks get theirs only here

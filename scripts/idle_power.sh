@@ -1,10 +1,14 @@
 #!/bin/bash
-# usage: PSI_CORE_RESULTS=FLOW_RESULTS_FOLDER idle_power.sh (default: the base variant's)
+# usage: PSI_CORE_RESULTS=FLOW_RESULTS_FOLDER [PSI_POWER_STAGE=4_cts] idle_power.sh (default: the base variant's final stage)
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=${PSI_CORE_RESULTS:-$root/build/psi_core/results/ihp-sg13g2/psi_core/${PSI_CORE_VARIANT:-base}}
 results=$(cd "$results" 2>/dev/null && pwd || echo "$results")
+stage=${PSI_POWER_STAGE:-6_final}
 work=$root/build/idle_power/$(basename "$results")
+if [ "$stage" != 6_final ]; then
+    work=$work.$stage
+fi
 threads=${PSI_POWER_THREADS:-3}
 : "${PDK_ROOT:=/opt/pdk}" "${FLOW_HOME:=/opt/orfs/flow}"
 export PDK_ROOT FLOW_HOME
@@ -15,7 +19,16 @@ fail() {
 }
 
 # inputs
-for file in "$results/6_final.v" "$results/6_final.odb" "$results/6_final.spef"; do
+# a stage before routing has no netlist or parasitics of its own: the netlist is written here, and the
+# power check estimates the wires from placement
+if [ "$stage" = 6_final ]; then
+    inputs=("$results/6_final.v" "$results/6_final.odb" "$results/6_final.spef")
+    spef=$results/6_final.spef
+else
+    inputs=("$results/$stage.odb")
+    spef=
+fi
+for file in "${inputs[@]}"; do
     [ -r "$file" ] || fail "missing $file"
 done
 for tool in yosys verilator openroad; do
@@ -23,6 +36,13 @@ for tool in yosys verilator openroad; do
 done
 rm -rf "$work"
 mkdir -p "$work"
+netlist=$results/6_final.v
+if [ "$stage" != 6_final ]; then
+    netlist=$work/$stage.v
+    PSI_FLAT_ODB=$results/$stage.odb PSI_FLAT_NETLIST=$netlist \
+        openroad -exit -no_init -no_splash -log "$work/netlist.log" "$root/flow/flat/netlist.tcl" \
+        || fail "netlist of $stage not written, see $work/netlist.log"
+fi
 
 # cell and pad models from the kit's Liberty; the clock gate has a statetable, which read_liberty skips
 stdcell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -44,7 +64,7 @@ verilator --binary --timing --timescale 1ns/1ps \
     --Mdir "$work/obj" --top-module psi_power_tb -o sim \
     "$work/cells.v" $gate_model \
     tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv tb/psi_tb_sram.sv \
-    "$results/6_final.v" rtl/psi_chip.v tb/psi_chip_tb.sv tb/psi_power_tb.sv \
+    "$netlist" rtl/psi_chip.v tb/psi_chip_tb.sv tb/psi_power_tb.sv \
     > "$work/verilator.log" 2>&1 || fail "verilator build, see $work/verilator.log"
 
 # whole run, which must pass and gives the windows
@@ -87,8 +107,8 @@ for window in idle load; do
 done
 
 # power of both windows
-PSI_POWER_ODB=$results/6_final.odb \
-PSI_POWER_SPEF=$results/6_final.spef \
+PSI_POWER_ODB=$results/$stage.odb \
+PSI_POWER_SPEF=$spef \
 PSI_POWER_SDC=$root/flow/psi_core/constraints/psi_core_func.sdc \
 PSI_POWER_IDLE_VCD=$work/idle.vcd \
 PSI_POWER_LOAD_VCD=$work/load.vcd \

@@ -79,6 +79,11 @@ export PSI_SCAN_CHAINS = 8
 export CTS_CLUSTER_SIZE = 8
 # 200 um took 0.25 ns off the insertion delay but left one root buffer driving 32 (run r06)
 export CTS_BUF_DISTANCE = 100
+# a leaf drives at most 8 flip-flops over a short span, so 16-drive buffers only cost clock power (run r08)
+# the tree builder also makes its delay buffers of the root buffer's cell, so the root is a 4-drive buffer too
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
 # port budgets count from the built tree, so timing is repaired in the hook, after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PSI_FLOW)/post_cts.tcl

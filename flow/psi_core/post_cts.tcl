@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source $::env(PSI_SDC_FILE)
 estimate_parasitics -placement
 source $::env(PSI_FLOW)/macro_clock.tcl
+source $::env(PSI_FLOW)/gate_delay.tcl
 
 repair_timing_helper
 detailed_placement
