@@ -156,7 +156,43 @@ The result data registers launch on the rising edge of ``res_clk_int``. The forw
 Clock gating
 ~~~~~~~~~~~~
 
-Each unit from ``psi_phase`` to ``psi_peak``, and ``psi_mbist``, sits behind a ``psi_clock_gate`` near the clock root, enabled while the unit has pixel slots, records or line-end work in flight and for a few cycles after. ``psi_rx``, ``psi_frame``, ``psi_cfg`` and ``psi_tx`` run free. The test enable of every gate is ``scan_en`` or ``test_mode``, and the memory test also holds open the gates of the units that own macros. With the pixel clock running and no valid pixels, the only switching is in the receiver, the free-running control, the result clock and the clock tree above the gates. This was meant to keep idle standard-cell power at most 15% of full load, but the routed partition of run r07 measures 25.8%: the clock tree of 16-drive buffers takes more than half of the idle power and the free-running flip-flops the rest.
+Each unit from ``psi_phase`` to ``psi_peak``, and ``psi_mbist``, sits behind a root ``psi_clock_gate`` near the clock root. A unit's gate is enabled by the valid of the slots arriving from the unit before it, by its own busy (slots, records or line-end work in flight, and a few cycles after), and by the pipeline soft reset, so that the synchronous soft reset reaches a closed unit. The memory test holds open the gates of the units that own macros (``psi_quality``, ``psi_unwrap``, ``psi_filter``) for as long as it runs, and the gate of ``psi_mbist`` from the accepted start until its done or refused pulse has fallen, so the result registers of the memory test, which are in ``psi_mbist``, are written with the gate open. Inside ``psi_rx``, ``psi_frame``, ``psi_cfg`` and ``psi_tx`` the registers that change only on an event sit behind gates of their own, enabled by that event.
+
+==================  =========================  ===================================================  ==========
+unit                gate                       enable                                               registers
+==================  =========================  ===================================================  ==========
+``psi_rx``          ``u_cg_capture``           ``pix_valid`` at the pin (``pix_clk`` domain)        32
+``psi_async_fifo``  ``u_cg_storage``           a write into the FIFO (``pix_clk`` domain)           544
+``psi_rx``          ``u_cg_word``              a word leaves the FIFO                               64
+``psi_cfg``         ``u_cg_request``           a packet arrives                                     31
+``psi_cfg``         ``u_cg_bank``              a write to a shadow or coefficient register, reset   121
+``psi_cfg``         ``u_cg_count``             an event or a write of a drop or suppression count,  48
+                                               reset
+``psi_frame``       ``u_cg_slot``              a slot is issued                                     60
+``psi_frame``       ``u_cg_line``              the first or last pixel of a line                    36
+``psi_frame``       ``u_cg_release``           a frame-end pass is being released                   27
+``psi_frame``       ``u_cg_count``             a new frame or the end of a line, reset              44
+``psi_tx``          ``u_cg_record``            a record is queued                                   188
+``psi_tx``          ``u_cg_reply``             a reply is queued                                    116
+``psi_tx``          ``u_cg_serial``            the core clock edges at which ``res_clk`` falls,     19
+                                               reset
+==================  =========================  ===================================================  ==========
+
+Every enable is the condition under which the registers behind the gate load in the RTL, so no register takes a different value, except ``in_data`` of ``psi_rx``, which now holds its last valid beat instead of following ``pix_data``. The FIFO stores ``in_data`` only on the beat after a valid one, so no stored word differs. A gate over flip-flops with a reset is also open while that reset is asserted. The reset is asynchronous, so this changes nothing in silicon, but a simulation that starts with the reset already low clocks the reset values in too. Of the new gates only ``u_cg_serial`` has registers with a soft reset, the serialiser state that the transmitter reset clears, and its enable is the unconditional half-rate one, so the 16-cycle reset meets eight of its edges. The other soft resets clear only free-running registers, such as the FIFO pointers and the queue pointers, and the values behind the gates are qualified by those.
+
+These flip-flops stay free-running, about 200 of them:
+
+* the synchronisers of both FIFO pointers, the overflow toggle and the reset synchronisers, which must sample on every edge;
+* the FIFO's binary and Gray pointers, the pixel port's valid, packet and gap-counter registers, and the received packet and pixel valid flags, which change on most beats;
+* the registered decode of a packet in ``psi_cfg`` (one-cycle write and read pulses), the sticky status flags, the soft reset timers and the pending commands, which would need an enable as wide as their own logic;
+* in ``psi_frame`` the alignment, pixel index, frame state, the slot valid and the one-cycle event pulses, and the line timer, which counts on every cycle until it saturates after 2^20 cycles, measures the line period and starts each frame-end pass;
+* in ``psi_tx`` the divider that makes ``res_clk_int``, the queue pointers, the room and drop flags, and the result and ready registers on the result clock.
+
+The test enable of every gate is ``scan_en`` or ``test_mode``, so in shift and capture every gated register is clocked on each edge, as behind the root gates. The memory test needs none of the new gates open: they guard no macro, and the registers behind them load on the same events during the memory test as outside it, such as the control write that starts it and the read that returns its result.
+
+The tree builder balances a shallow gated subtree against the deeper ones with a chain of delay buffers in front of the gate. After the tree is built, the flow moves each such chain behind its gate, so the delay is quiet while the gate is closed (``gate_delay.tcl``). With the pixel clock running and no valid pixels, the only switching is in the free-running flip-flops listed above, the serialiser behind ``u_cg_serial`` at half rate, the result clock and the clock tree above the gates.
+
+Each enable reaches its gate from flip-flops of the same clock, or for ``u_cg_capture`` from the pixel port, and the gate cell's Liberty carries setup and hold on ``GATE``, so sign-off times every enable against the gate's own clock in every mode and corner. Because the test enable includes ``test_mode``, the gates are open in capture too, so capture does not test the enable logic of any gate. Stuck-at faults there are not covered by scan.
 
 Modes
 ~~~~~
