@@ -162,10 +162,13 @@ images:
 # every level through sign-off, then the project's own checks; each runs whatever failed before it
 PROJECT_CHECKS = reset-x scan-shift sram-check utilization flat-timing idle-power current-density
 
+# each whole run adds its row to runs/signoff.csv; the chip's run reads the partition's report, so they run in turn
+SIGNOFF_RECORD ?= --record
+
 signoff: chip
 	status=0; \
-	signoff run signoff/psi_core.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/psi_chip.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/psi_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/psi_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check || { echo "project check $$check failed"; status=1; }; \
 	done; \
