@@ -10,7 +10,7 @@ SRAM_CHECK_STAGE ?= 4_cts
 CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl flow/psi_core/*.mk flow/psi_core/constraints/*.sdc))
 
 .PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
-  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff clean
+  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff handoff clean
 
 # reference model and its cases
 model:
@@ -173,6 +173,16 @@ signoff: chip
 	  $(MAKE) $$check || { echo "project check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# hand-off views and reports of both levels, from the signed-off databases and the whole sign-off runs
+HANDOFF_RUN ?= r09
+
+handoff:
+	HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_CORE_RESULTS=$(PSI_CORE_RESULTS) HANDOFF_CHIP_RESULTS=$(PSI_CHIP_RESULTS) \
+	  HANDOFF_CORE_VIEWS=$(PSI_CORE_VIEWS) HANDOFF_CORE_SIGNOFF=$(CORE_SIGNOFF_OUT) HANDOFF_CHIP_SIGNOFF=$(CHIP_SIGNOFF_OUT) \
+	  HANDOFF_CHIP_GDS=$(PSI_CHIP_RESULTS)/6_final.gds HANDOFF_FLAT_TIMING=$(FLAT_TIMING) \
+	  HANDOFF_IDLE_POWER=build/idle_power/$(PSI_CORE_VARIANT)/power.log HANDOFF_SCAN_CHAINS=$(SCAN_CHECK)/scan_chains.txt \
+	  HANDOFF_OUT=build/handoff HANDOFF_WORK=build/handoff_work scripts/handoff.sh
 
 clean:
 	rm -rf build/psi_core build/psi_chip build/signoff
