@@ -38,6 +38,30 @@ unit             function                                                       
 
 The wrappers are ``psi_sram_512x64`` and ``psi_sram_512x32`` (SRAM, ``A_DLY`` and the byte masks tied to 1), ``psi_clock_gate`` (``sg13g2_slgcp_1``), ``psi_clock_mux`` (``sg13g2_mux2_2``), ``psi_clock_buf`` (a kit clock buffer that names a clock pin), ``psi_sync`` (two flip-flops) and ``psi_reset_sync`` (asynchronous assertion, two-flip-flop release).
 
+Size
+~~~~
+
+The requirements plan for about 31,000 cells. The frozen RTL is larger. At ``FILTER_TAPS`` = 5 the flow's flat synthesis of run r08 has 48,920 cells, of which the sign-off ``size`` check counts 38,245 logic cells, buffers and ties aside. The RTL with the clock gates of run r09 synthesizes to 48,230 cells. The flat netlist gives no split by unit, so the split below comes from a synthesis of the run r09 RTL with the hierarchy kept (``make psi_core-synth PSI_CORE_VARIANT=hier SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0``), which has 42,789 cells in all, buffers included. It buffers less than the flat synthesis, which buffers across the units' boundaries.
+
+==================================  ======  =======
+unit                                cells   share
+==================================  ======  =======
+``psi_filter``                      15,399  36.0%
+``psi_phase``                       4,841   11.3%
+``psi_quality``                     3,991   9.3%
+``psi_rx`` with its FIFO            3,895   9.1%
+``psi_unwrap``                      3,577   8.4%
+``psi_tilt``                        3,253   7.6%
+``psi_tx``                          2,386   5.6%
+``psi_frame``                       1,421   3.3%
+``psi_cfg``                         1,408   3.3%
+``psi_mbist`` and its collars       1,405   3.3%
+``psi_peak``                        1,097   2.6%
+clock, reset, test and glue cells   116     0.3%
+==================================  ======  =======
+
+The estimate was low mainly in the filter, where each horizontal tap costs about 1,650 cells against about 1,000 planned (run r01), in the CORDIC of ``psi_phase``, in the quality window and in the receive FIFO, whose 16 words of 34 bits are flip-flops.
+
 Frames and passes
 -----------------
 
