@@ -10,7 +10,7 @@ SRAM_CHECK_STAGE ?= 4_cts
 CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl flow/psi_core/*.mk flow/psi_core/constraints/*.sdc))
 
 .PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
-  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff handoff clean
+  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff handoff clock-gates clean
 
 # reference model and its cases
 model:
@@ -117,6 +117,18 @@ current-density:
 idle-power:
 	PSI_CORE_RESULTS=$(PSI_CORE_RESULTS) scripts/idle_power.sh
 
+# clock gates and the subtree behind each, with its idle and load power from the idle-power windows
+CLOCK_GATES = build/clock_gates/$(PSI_CORE_VARIANT)
+CLOCK_GATES_STAGE ?= 6_final
+
+clock-gates:
+	mkdir -p $(CLOCK_GATES)
+	PSI_CHECK_ODB=$(PSI_CORE_RESULTS)/$(CLOCK_GATES_STAGE).odb \
+	  PSI_CHECK_SPEF=$(if $(filter 6_final,$(CLOCK_GATES_STAGE)),$(PSI_CORE_RESULTS)/6_final.spef) \
+	  PSI_GATES_WINDOWS=build/idle_power/$(PSI_CORE_VARIANT)$(if $(filter-out 6_final,$(CLOCK_GATES_STAGE)),.$(CLOCK_GATES_STAGE)) \
+	  PSI_GATES_TABLE=$(CLOCK_GATES)/clock_gates.txt \
+	  openroad -exit -no_init -no_splash -threads 2 -log $(CLOCK_GATES)/clock_gates.log flow/check_clock_gates.tcl
+
 # flat timing across both levels, from their routed databases, one sta session a corner
 FLAT_TIMING = build/flat_timing
 
@@ -160,7 +172,7 @@ images:
 	klayout -zz -r flow/psi_chip/chip_image.py -rd input=$(PSI_CHIP_RESULTS)/6_final.gds -rd image=doc/images/psi_chip.png
 
 # every level through sign-off, then the project's own checks; each runs whatever failed before it
-PROJECT_CHECKS = reset-x scan-shift sram-check utilization flat-timing idle-power current-density
+PROJECT_CHECKS = reset-x scan-shift sram-check utilization flat-timing idle-power clock-gates current-density
 
 # each whole run adds its row to runs/signoff.csv; the chip's run reads the partition's report, so they run in turn
 SIGNOFF_RECORD ?= --record
