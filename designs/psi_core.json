@@ -66,7 +66,8 @@
       "+test=backpressure",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_hl2",
-      "+test=slow"
+      "+test=slow",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

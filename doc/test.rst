@@ -131,3 +131,39 @@ bit  instance      macro                                unit             place i
 ===  ============  ===================================  ===============  ===========================
 
 ``MBIST_ADDR`` holds the word address of the first failing read in time in any macro. All macros step through the same addresses together, so that address belongs to at least one of the macros whose bits are set, and the first failure of another macro later in the test leaves no address.
+
+Functional testbench
+--------------------
+
+The self-checking bench ``psi_chip_tb`` drives ``psi_chip`` through its pads and judges only what leaves the pads: defect records, reply records, their order and latency, and the result port's timing. It runs on the RTL and on the netlists. Each run takes its pixel and packet stream from a case in ``tests/cases``, which ``model/gen_cases.py`` writes together with the records and replies that the reference model expects. Some runs add phases of their own after the case, whose expected outcome follows from Cobh-PSI interface alone.
+
+================  ==========================================================================================
+run               stimulus and checks
+================  ==========================================================================================
+``workload``      three frames of eight lines at 100 MHz with settings changed between frames and inside one,
+                  records and replies against the model, the latency bounds, and the power windows
+``stress``        two frames of ten lines at one pixel per core cycle, the throughput and no dropped pixel
+``resets``        every soft reset in the blanking and inside lines, all three at once, and the chip reset
+                  inside a frame from a random start, then the chip reset at 12 points of a packet's crossing
+                  and each soft reset against a train of reads
+``config``        every register read, written and read back, unmapped and read-only writes, the ignored data
+                  field of a read, and settings written at line boundaries
+``frames``        frame end inside a line, frame start during the passes, a line sent too early, a frame ended
+                  by a frame start, and a frame of one line
+``dense``         peaks closer than the spacing, rising and falling chains, defects at both ends of lines, and
+                  dirt where the quality scores choose the fringe order
+``errors``        bad op codes, read-only and unmapped writes, a fifth outstanding read, packets inside lines
+                  and a gap inside a line
+``backpressure``  the workload case with ``res_ready`` patterns, records lost only to a full queue and counted
+                  in ``DROPPED_RECORDS``
+``mbist``         the memory test, its refusal with pixels in flight, a start during the test, and
+                  ``STATUS.mbist_busy`` within 10,240 and 10,400 core cycles with and without soft resets
+``mbist_fault``   bit 30 of word 347 of ``u_hl2`` stuck at 0, reported in ``MBIST_FAIL`` bit 5 and in
+                  ``MBIST_ADDR``
+``slow``          a 25 ns pixel clock, a memory-test start after a line with a late last pixel, and one pixel
+                  in eight cycles
+``limits``        a steep tilt that wraps the fringe order past 32 and saturates residuals, line-mean removal
+                  seen through negative taps, the largest vertical taps without a shift so that the vertical
+                  sum and the amplitude saturate, dirt from line 0 on, and a frame of 66 lines with every
+                  setting changed while its passes run
+================  ==========================================================================================

@@ -627,6 +627,83 @@ def case_slow():
     return stim, SLOW_PIX_PERIOD_NS
 
 
+def case_limits():
+    stim = Stim()
+    stim.idle(40)
+    blank = 80
+
+    # steep tilt, so fringe orders wrap past 32 and residuals saturate near each wrap
+    scene = Scene(2525, base=5000, tilt_x=2600, tilt_y=300, curve_x=0, curve_y=0, bumps=[
+        Bump(2, 300, 2600), Bump(4, 700, -2600)])
+    stim.control(m.CONTROL_FRAME_START)
+    stim.idle(30)
+    starts = stim.frame(scene, 6, blank, after_line={5: lambda s: (s.idle(3), s.control(m.CONTROL_FRAME_END))})
+    flush_idle(stim, starts)
+    stim.reads((m.ADDR_FRAME_COUNT,))
+
+    # line mean removed only, so both ends of every line saturate, seen through negative taps
+    stim.write(m.ADDR_TILT_MODE, 1)
+    for i, value in enumerate(negate(m.default_hcoef(FILTER_TAPS))):
+        stim.write(m.ADDR_HCOEF + i, value)
+    stim.idle(20)
+    scene = Scene(2626, base=20000, tilt_x=1500, tilt_y=-200, bumps=[Bump(1, 500, 2400)])
+    starts = stim.frame(scene, 5, blank, after_line={4: lambda s: (s.idle(3), s.control(m.CONTROL_FRAME_END))})
+    flush_idle(stim, starts)
+
+    # largest vertical taps and no shift, so the vertical sum and the amplitude saturate too
+    for j in range(5):
+        stim.write(m.ADDR_VCOEF + j, 127)
+    stim.write(m.ADDR_AMP_SHIFT, 0)
+    stim.idle(20)
+    scene = Scene(2929, base=40000, tilt_x=1800, tilt_y=150, bumps=[Bump(2, 640, 2600)])
+    starts = stim.frame(scene, 5, blank, after_line={4: lambda s: (s.idle(3), s.control(m.CONTROL_FRAME_END))})
+    flush_idle(stim, starts)
+    stim.write(m.ADDR_TILT_MODE, 0)
+    stim.write(m.ADDR_AMP_SHIFT, 8)
+    for j, value in enumerate(m.VCOEF_RESET):
+        stim.write(m.ADDR_VCOEF + j, value)
+    for i, value in enumerate(m.default_hcoef(FILTER_TAPS)):
+        stim.write(m.ADDR_HCOEF + i, value)
+    stim.idle(20)
+
+    # dirt from line 0 on, where the scores choose between the left and the upper order
+    # and the first line's window must not read the line stored by the previous frame
+    patches = [Patch(0, 7, 100, 180, 40), Patch(0, 3, 400, 460, 30), Patch(2, 7, 600, 700, 60),
+               Patch(1, 6, 850, 900, 25)]
+    scene = Scene(2727, base=11000, tilt_x=250, patches=patches, bumps=[Bump(3, 300, 2600), Bump(5, 780, 2500)])
+    stim.write(m.ADDR_THRESHOLD, 0x0180)
+    stim.idle(20)
+    starts = stim.frame(scene, 8, blank, after_line={7: lambda s: (s.idle(3), s.control(m.CONTROL_FRAME_END))})
+    flush_idle(stim, starts)
+    stim.reads((m.ADDR_SUPPRESSED_PEAKS,))
+
+    # frame of 66 lines, with every setting changed while its passes run
+    bumps = [Bump(10 * i + 3, 97 * i % 1000 + 12, 2600) for i in range(6)]
+    bumps += [Bump(63, 200, 2700), Bump(64, 520, 2800), Bump(65, 840, 2900), Bump(65, 300, 2600)]
+    scene = Scene(2828, base=33000, tilt_x=290, tilt_y=35, curve_y=0, bumps=bumps)
+    stim.write(m.ADDR_THRESHOLD, 0x0100)
+    stim.idle(20)
+
+    def during_passes(s):
+        s.idle(3)
+        s.control(m.CONTROL_FRAME_END)
+        s.idle(300)
+        s.write(m.ADDR_THRESHOLD, 0x7FFF)
+        s.write(m.ADDR_AMP_SHIFT, 15)
+        s.write(m.ADDR_TILT_MODE, 1)
+        s.write(m.ADDR_MOD_MIN, 0x3FF)
+        for j in range(5):
+            s.write(m.ADDR_VCOEF + j, 0)
+        for i in range(FILTER_TAPS):
+            s.write(m.ADDR_HCOEF + i, 0)
+
+    starts = stim.frame(scene, 66, 60, after_line={65: during_passes})
+    flush_idle(stim, starts)
+    stim.reads((m.ADDR_LINE_COUNT, m.ADDR_FRAME_COUNT, m.ADDR_THRESHOLD))
+    stim.idle(100)
+    return stim, PIX_PERIOD_NS
+
+
 CASES = {
     "workload": case_workload,
     "stress": case_stress,
@@ -637,6 +714,7 @@ CASES = {
     "dense": case_dense,
     "errors": case_errors,
     "slow": case_slow,
+    "limits": case_limits,
 }
 
 
