@@ -142,7 +142,12 @@ run               stimulus and checks
 ================  ==========================================================================================
 ``workload``      three frames of eight lines at 100 MHz with settings changed between frames and inside one,
                   records and replies against the model, the latency bounds, and the power windows
-``stress``        two frames of ten lines at one pixel per core cycle, the throughput and no dropped pixel
+``stress``        two frames of ten lines at one pixel per core cycle, the throughput and no dropped pixel,
+                  then two pipeline resets in a stream of pixels at that rate: one inside a line after a
+                  line gap, one in the blanking with pixels that follow a line gap while the reset runs. Every
+                  pixel after the ``CONTROL`` write must be counted in ``DROPPED_PIXELS``, and none may set
+                  ``STATUS.framing``. Last, a burst of 64 packet words at 200 MHz overfills the receive FIFO,
+                  which must set ``STATUS.fifo_overflow``
 ``resets``        every soft reset in the blanking and inside lines, all three at once, and the chip reset
                   inside a frame from a random start, then the chip reset at 12 points of a packet's crossing
                   and each soft reset against a train of reads

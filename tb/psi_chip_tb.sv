@@ -787,6 +787,111 @@ module psi_chip_tb;
       fail($sformatf("soft reset %02h: %0d reads lost, %0d to %0d expected", bits, lost, least, most));
   endtask
 
+  // pipeline reset against a stream of pixels
+  // At one pixel per core cycle every pixel after the CONTROL write is discarded and
+  // counted, those inside the reset and those that find the receiver unaligned after it,
+  // so DROPPED_PIXELS must equal the pixels sent. In the first part the line has a gap
+  // before the write, and the pixel behind the write must not set STATUS.framing. In
+  // the second a pixel that follows a line gap arrives while the reset still runs.
+  task automatic send_pixels(input int count);
+    for (int pixel = 0; pixel < count; pixel++) begin
+      @(posedge pix_clk);
+      #(drive_delay);
+      pix_valid = 1'b1;
+      pix_packet = 1'b0;
+      pix_data = 32'h50A0_50A0 + pixel;
+    end
+    @(posedge pix_clk);
+    #(drive_delay);
+    pix_valid = 1'b0;
+  endtask
+
+  task automatic pipeline_reset_phase(input int lead, input int delay, input int count);
+    int saved_dropped;
+    saved_dropped = dropped_pixels_read;
+    bench_phase = 1'b1;
+    bench_replies.delete();
+    send_packet({4'd1, 4'd0, 8'h05, 16'h0000});
+    send_packet({4'd1, 4'd0, 8'h02, 16'hFFFF});
+    repeat (20) @(posedge pix_clk);
+    if (lead > 0) begin
+      send_pixels(lead);
+      repeat (LINE_GAP + 2) @(posedge pix_clk);
+    end
+
+    @(posedge pix_clk);
+    #(drive_delay);
+    pix_valid = 1'b1;
+    pix_packet = 1'b1;
+    pix_data = {4'd1, 4'd0, 8'h01, 16'h0010};
+    if (delay > 0) begin
+      @(posedge pix_clk);
+      #(drive_delay);
+      pix_valid = 1'b0;
+      pix_packet = 1'b0;
+      repeat (delay - 1) @(posedge pix_clk);
+    end
+    send_pixels(count);
+    repeat (40) @(posedge pix_clk);
+
+    send_packet({4'd2, 4'd1, 8'h05, 16'h0000});
+    send_packet({4'd2, 4'd2, 8'h02, 16'h0000});
+    #(3000.0);
+    bench_phase = 1'b0;
+    dropped_pixels_read = saved_dropped;
+    if (bench_replies.size() != 2 || bench_replies[0][43:32] != 12'h105 || bench_replies[1][43:32] != 12'h202) begin
+      fail($sformatf("pipeline reset in a stream: %0d replies to the reads of DROPPED_PIXELS and STATUS", bench_replies.size()));
+      return;
+    end
+    $display("pipeline reset %0d pixels into a line, pixels from beat %0d after it: DROPPED_PIXELS %0d of %0d, STATUS %04h",
+             lead, delay, bench_replies[0][15:0], count, bench_replies[1][15:0]);
+    if (bench_replies[0][15:0] != 16'(count))
+      fail($sformatf("pipeline reset in a stream: DROPPED_PIXELS is %0d, %0d pixels followed the reset", bench_replies[0][15:0], count));
+    if (bench_replies[1][6])
+      fail("pipeline reset in a stream: STATUS.framing set by a pixel that the reset discarded");
+  endtask
+
+  // receive fifo overflow
+  // A burst of packet words with a bad op code arrives at 200 MHz, faster than the core
+  // clock reads the fifo, so the fifo fills, STATUS.fifo_overflow is set and a write of
+  // 1 clears it. Every word that enters the fifo sets STATUS.packet_error.
+  task automatic fifo_overflow_phase();
+    real saved_period;
+    bench_phase = 1'b1;
+    bench_replies.delete();
+    send_packet({4'd1, 4'd0, 8'h02, 16'hFFFF});
+    repeat (20) @(posedge pix_clk);
+    saved_period = pix_period;
+    pix_period = 5.0;
+    for (int beat = 0; beat < 64; beat++) begin
+      @(posedge pix_clk);
+      #(0.4 * pix_period);
+      pix_valid = 1'b1;
+      pix_packet = 1'b1;
+      pix_data = {4'd0, 4'd0, 8'h10, 16'(beat)};
+    end
+    @(posedge pix_clk);
+    #(0.4 * pix_period);
+    pix_valid = 1'b0;
+    pix_packet = 1'b0;
+    pix_period = saved_period;
+    repeat (40) @(posedge pix_clk);
+    send_packet({4'd2, 4'd3, 8'h02, 16'h0000});
+    send_packet({4'd1, 4'd0, 8'h02, 16'h0090});
+    send_packet({4'd2, 4'd4, 8'h02, 16'h0000});
+    #(3000.0);
+    bench_phase = 1'b0;
+    if (bench_replies.size() != 2 || bench_replies[0][43:32] != 12'h302 || bench_replies[1][43:32] != 12'h402) begin
+      fail($sformatf("fifo overflow: %0d replies to two reads of STATUS", bench_replies.size()));
+      return;
+    end
+    $display("fifo overflow: STATUS %04h after the burst, %04h after its clear", bench_replies[0][15:0], bench_replies[1][15:0]);
+    if (!bench_replies[0][7] || !bench_replies[0][4])
+      fail($sformatf("fifo overflow: STATUS %04h after a burst at 200 MHz, fifo_overflow and packet_error expected", bench_replies[0][15:0]));
+    if (bench_replies[1][7] || bench_replies[1][4])
+      fail($sformatf("fifo overflow: STATUS %04h after a write of 1 to fifo_overflow and packet_error", bench_replies[1][15:0]));
+  endtask
+
   // memory test length
   // STATUS is read every 16 pixel cycles from 64 cycles after the CONTROL write on.
   // mbist_busy must read 1 until 10,240 core cycles after the accepted start, and 0
@@ -1111,6 +1216,11 @@ module psi_chip_tb;
       soft_reset_phase(16'h0040, 13, 15);
       soft_reset_phase(16'h0010, 0, 0);
       soft_reset_phase(16'h0070, 14, 21);
+    end
+    if (test_name == "stress") begin
+      pipeline_reset_phase(100, 0, 60);
+      pipeline_reset_phase(0, 5, 60);
+      fifo_overflow_phase();
     end
     if (test_name == "mbist") begin
       mbist_timing_phase(16'h0004, 0);
