@@ -150,7 +150,9 @@ run               stimulus and checks
                   which must set ``STATUS.fifo_overflow``
 ``resets``        every soft reset in the blanking and inside lines, all three at once, and the chip reset
                   inside a frame from a random start, then the chip reset at 12 points of a packet's crossing
-                  and each soft reset against a train of reads
+                  and each soft reset against a train of reads. Last, ``test_mode`` is raised and lowered while
+                  ``rst_n`` is 0: ``res_clk`` must follow ``core_clk`` and ``res_valid`` stay 0, and a read
+                  after the reset is answered
 ``config``        every register read, written and read back, unmapped and read-only writes, the ignored data
                   field of a read, and settings written at line boundaries
 ``frames``        frame end inside a line, frame start during the passes, a line sent too early, a frame ended

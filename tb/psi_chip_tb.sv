@@ -892,6 +892,45 @@ module psi_chip_tb;
       fail($sformatf("fifo overflow: STATUS %04h after a write of 1 to fifo_overflow and packet_error", bench_replies[1][15:0]));
   endtask
 
+  // test mode during the chip reset
+  // With test_mode at 1, res_clk follows core_clk and res_valid is 0, while res_data
+  // carries the scan chains' ends and is not judged. test_mode changes only while
+  // rst_n is 0, and a read after the reset is served.
+  task automatic test_mode_phase();
+    int answered;
+    bench_phase = 1'b1;
+    bench_replies.delete();
+    repeat (4) @(posedge pix_clk);
+    chip_reset_begin();
+    repeat (4) @(posedge core_clk);
+    test_mode = 1'b1;
+    repeat (2) @(posedge core_clk);
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      @(posedge core_clk);
+      #(0.25 * core_period);
+      if (res_clk !== 1'b1 || res_valid !== 1'b0)
+        fail($sformatf("test mode: res_clk %b and res_valid %b while core_clk is high", res_clk, res_valid));
+      #(0.5 * core_period);
+      if (res_clk !== 1'b0 || res_valid !== 1'b0)
+        fail($sformatf("test mode: res_clk %b and res_valid %b while core_clk is low", res_clk, res_valid));
+    end
+    test_mode = 1'b0;
+    repeat (4) @(posedge core_clk);
+    chip_reset_end();
+    repeat (20) @(posedge pix_clk);
+    send_packet({4'd2, 4'd7, 8'h00, 16'h0000});
+    #(3000.0);
+    bench_phase = 1'b0;
+    answered = 0;
+    foreach (bench_replies[i])
+      if (bench_replies[i] == {4'b1000, 4'd7, 8'h00, 32'h0000C0B5})
+        answered++;
+      else
+        fail($sformatf("after test mode: unexpected reply %012h", bench_replies[i]));
+    if (answered != 1)
+      fail("after test mode: the read of ID is not answered");
+  endtask
+
   // memory test length
   // STATUS is read every 16 pixel cycles from 64 cycles after the CONTROL write on.
   // mbist_busy must read 1 until 10,240 core cycles after the accepted start, and 0
@@ -1216,6 +1255,7 @@ module psi_chip_tb;
       soft_reset_phase(16'h0040, 13, 15);
       soft_reset_phase(16'h0010, 0, 0);
       soft_reset_phase(16'h0070, 14, 21);
+      test_mode_phase();
     end
     if (test_name == "stress") begin
       pipeline_reset_phase(100, 0, 60);
