@@ -165,8 +165,8 @@ run               stimulus and checks
                   in ``DROPPED_RECORDS``
 ``mbist``         the memory test, its refusal with pixels in flight, a start during the test, and
                   ``STATUS.mbist_busy`` within 10,240 and 10,400 core cycles with and without soft resets
-``mbist_fault``   bit 30 of word 347 of ``u_hl2`` stuck at 0, reported in ``MBIST_FAIL`` bit 5 and in
-                  ``MBIST_ADDR``
+``mbist_fault``   bit 30 of words 347 and 421 of ``u_hl2`` stuck at 0. ``MBIST_FAIL`` must have bit 5 set and
+                  ``MBIST_ADDR`` read 347, the first failing read of the ascending elements
 ``slow``          a 25 ns pixel clock, a memory-test start after a line with a late last pixel, and one pixel
                   in eight cycles
 ``limits``        a steep tilt that wraps the fringe order past 32 and saturates residuals, line-mean removal

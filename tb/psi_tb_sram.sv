@@ -29,6 +29,7 @@ module psi_tb_sram #(
   real              access_time = -1.0e9;
   logic             fault_on;
   int               fault_address;
+  int               fault_second;
   int               fault_bit;
   int               fault_value;
 
@@ -36,6 +37,8 @@ module psi_tb_sram #(
   // A run selects one cell by a part of the instance path (+sram_fault=u_pm1).
   // The cell keeps its value through every write, so the memory test must
   // find it while the functional path, which writes that bit as 0, does not.
+  // A second word with the same stuck bit (+sram_fault_second) lies further up,
+  // so the first failing read in time shows the order of the march elements.
   function automatic bit path_contains(input string path, input string part);
     if (part.len() == 0 || part.len() > path.len())
       return 1'b0;
@@ -48,7 +51,7 @@ module psi_tb_sram #(
   function automatic logic [WIDTH-1:0] stuck(input int address, input logic [WIDTH-1:0] word);
     logic [WIDTH-1:0] result;
     result = word;
-    if (fault_on && address == fault_address)
+    if (fault_on && (address == fault_address || address == fault_second))
       result[fault_bit] = fault_value[0];
     return result;
   endfunction
@@ -58,17 +61,21 @@ module psi_tb_sram #(
     string part;
     fault_on = 1'b0;
     fault_address = 347;
+    fault_second = -1;
     fault_bit = 30;
     fault_value = 0;
     if ($value$plusargs("sram_fault=%s", part))
       fault_on = path_contains($sformatf("%m"), {part, "."});
     void'($value$plusargs("sram_fault_address=%d", fault_address));
+    void'($value$plusargs("sram_fault_second=%d", fault_second));
     void'($value$plusargs("sram_fault_bit=%d", fault_bit));
     void'($value$plusargs("sram_fault_value=%d", fault_value));
     if (fault_bit >= WIDTH)
       fault_on = 1'b0;
     if (fault_on)
       $display("sram model %m: cell %0d bit %0d stuck at %0d", fault_address, fault_bit, fault_value);
+    if (fault_on && fault_second >= 0)
+      $display("sram model %m: cell %0d bit %0d stuck at %0d", fault_second, fault_bit, fault_value);
     for (int address = 0; address < 512; address++)
       for (int chunk = 0; chunk < WIDTH; chunk += 32)
         memory[address][chunk +: 32] = $urandom;
