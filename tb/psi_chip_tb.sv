@@ -838,12 +838,14 @@ module psi_chip_tb;
     send_packet({4'd2, 4'd2, 8'h02, 16'h0000});
     #(3000.0);
     bench_phase = 1'b0;
+
+    // the stress figures take DROPPED_PIXELS from the case's own read, not from these
     dropped_pixels_read = saved_dropped;
     if (bench_replies.size() != 2 || bench_replies[0][43:32] != 12'h105 || bench_replies[1][43:32] != 12'h202) begin
       fail($sformatf("pipeline reset in a stream: %0d replies to the reads of DROPPED_PIXELS and STATUS", bench_replies.size()));
       return;
     end
-    $display("pipeline reset %0d pixels into a line, pixels from beat %0d after it: DROPPED_PIXELS %0d of %0d, STATUS %04h",
+    $display("pipeline reset %0d pixels into a line, %0d idle beats before the pixels: DROPPED_PIXELS %0d of %0d, STATUS %04h",
              lead, delay, bench_replies[0][15:0], count, bench_replies[1][15:0]);
     if (bench_replies[0][15:0] != 16'(count))
       fail($sformatf("pipeline reset in a stream: DROPPED_PIXELS is %0d, %0d pixels followed the reset", bench_replies[0][15:0], count));
