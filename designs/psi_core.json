@@ -65,8 +65,9 @@
       "+test=errors",
       "+test=backpressure",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_hl2",
-      "+test=slow"
+      "+test=mbist_fault +sram_fault=u_hl2 +sram_fault_second=421",
+      "+test=slow",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",
