@@ -57,6 +57,7 @@
     "instance": "dut.u_core",
     "plusargs": [
       "+test=workload",
+      "+test=gating",
       "+test=stress",
       "+test=resets",
       "+test=config",

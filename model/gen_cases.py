@@ -640,6 +640,121 @@ CASES = {
 }
 
 
+# gated clocks
+# Each part is a case in which a clock gate could miss an event or keep a stale state. The bench
+# reads the beats of its own checks from marks.hex.
+
+def unaligned_pixels(stim, count):
+    for i in range(count):
+        stim.words.append((1 << 34) | (0x60402010 + (i & 0xFF)))
+
+
+def case_gating():
+    stim = Stim()
+    marks = {}
+    stim.idle(40)
+
+    # write in the first pixel cycle after a chip reset
+    # The pixel-side synchroniser holds for two edges after rst_n rises, so the write is the third beat.
+    stim.hold_reset(8)
+    stim.idle(2)
+    stim.write(m.ADDR_THRESHOLD, 0x0123)
+    stim.read(m.ADDR_THRESHOLD)
+
+    # DROPPED_PIXELS saturates, a write clears it, and the drops around a pipeline reset count from 0
+    stim.idle(4)
+    unaligned_pixels(stim, 70000)
+    stim.idle(40)
+    stim.reads((m.ADDR_DROPPED_PIXELS,))
+    stim.write(m.ADDR_DROPPED_PIXELS, 0)
+    stim.reads((m.ADDR_DROPPED_PIXELS,))
+    stim.control(m.CONTROL_RESET_PIPELINE)
+    stim.idle(11)
+    unaligned_pixels(stim, 10)
+    stim.idle(40)
+    stim.reads((m.ADDR_DROPPED_PIXELS, m.ADDR_STATUS))
+    stim.idle(200)
+
+    # memory test as the first command after a chip reset, with no pixel since
+    stim.hold_reset(8)
+    stim.idle(20)
+    start = stim.now()
+    stim.control(m.CONTROL_MBIST_START)
+    stim.idle(30)
+    stim.read(m.ADDR_STATUS)
+    stim.idle_until(start + 5000)
+    stim.read(m.ADDR_STATUS)
+    stim.idle_until(start + 11000)
+    stim.reads((m.ADDR_STATUS, m.ADDR_MBIST_FAIL, m.ADDR_MBIST_ADDR))
+    stim.idle(200)
+
+    # frame with a blanking of about 2 A
+    # The settings are written 1,000 cycles into a blanking, before lines with defects at pixel 0.
+    # The frame-end passes run about 3 A apart, and the last line ends with a suppressed peak.
+    blank = 2100
+    centre = FILTER_TAPS // 2
+
+    def threshold_high(s):
+        s.idle(1000)
+        s.write(m.ADDR_THRESHOLD, 0x7FFF)
+
+    def threshold_back(s):
+        s.idle(1000)
+        s.write(m.ADDR_THRESHOLD, 0x0100)
+        s.write(m.ADDR_HCOEF + centre, m.default_hcoef(FILTER_TAPS)[centre] + 16)
+
+    scene = Scene(3131, base=18000, bumps=[
+        Bump(1, 0, 2800), Bump(1, 500, 3000), Bump(4, 700, 2600), Bump(5, 230, 2600),
+        Bump(6, 860, 2600), Bump(7, 1014, 2600, 6), Bump(7, 1022, 2000, 6)])
+    starts = stim.frame(scene, 8, blank, after_line={
+        4: threshold_high, 5: threshold_back, 7: lambda s: (s.idle(3), s.control(m.CONTROL_FRAME_END))})
+    period = starts[-1] - starts[-2]
+    stim.idle_until(starts[-1] + 2 * period + 1500)
+    stim.reads((m.ADDR_STATUS, m.ADDR_LINE_COUNT))
+
+    # idle stretch after the passes, counters read twice 5,000 core cycles apart
+    flush_end = starts[-1] + 4 * period + m.LAST_PIXEL + 100
+    marks["idle_first"] = flush_end + 200
+    stim.idle_until(marks["idle_first"] + 300)
+    quiet = (m.ADDR_STATUS, m.ADDR_SUPPRESSED_PEAKS, m.ADDR_LINE_COUNT, m.ADDR_DROPPED_RECORDS)
+    stim.reads(quiet)
+    stim.idle_until(marks["idle_first"] + 300 + round(5000 * CORE_PERIOD_NS / PIX_PERIOD_NS))
+    stim.reads(quiet)
+    stim.idle_until(marks["idle_first"] + round(10400 * CORE_PERIOD_NS / PIX_PERIOD_NS))
+    marks["idle_last"] = stim.now()
+
+    # line stopped after a peak
+    # psi_peak holds the peak of line 1 at pixel 600 as its candidate, so the read waits until the
+    # pipeline reset. The next frame must not carry that peak.
+    scene = Scene(3232, base=41000, tilt_x=280, bumps=[Bump(0, 300, 2800), Bump(1, 600, 3000)])
+    starts = stim.frame(scene, 5, 100)
+    stim.idle_until(starts[-1] + 1124)
+    stim.line(scene.line(5)[:605])
+    stim.idle(round(200 * CORE_PERIOD_NS / PIX_PERIOD_NS))
+    marks["held_read"] = stim.now()
+    stim.read(m.ADDR_ID)
+    stim.idle(300)
+    marks["held_reset"] = stim.now()
+    stim.control(m.CONTROL_RESET_PIPELINE)
+    stim.idle(100)
+    stim.reads((m.ADDR_STATUS, m.ADDR_FRAME_COUNT))
+    marks["held_peak"] = (1 << 10) | 600
+
+    scene = Scene(3333, base=52000, tilt_x=310, bumps=[
+        Bump(0, 420, 2800), Bump(2, 150, 2900), Bump(3, 880, 2700), Bump(5, 330, 2800)])
+    starts = stim.frame(scene, 6, 100, after_line={5: lambda s: (s.idle(3), s.control(m.CONTROL_FRAME_END))})
+    flush_idle(stim, starts)
+
+    # memory test result, long after the test
+    stim.reads((m.ADDR_STATUS, m.ADDR_MBIST_FAIL, m.ADDR_MBIST_ADDR, m.ADDR_FRAME_COUNT))
+    stim.idle(100)
+    stim.marks = [marks[name] for name in ("idle_first", "idle_last", "held_read", "held_reset", "held_peak")]
+    return stim, PIX_PERIOD_NS
+
+
+CASES["gating"] = case_gating
+
+
 # output
 
 def hex_file(path, width, entries):
@@ -681,6 +796,8 @@ def write_case(directory, name):
              [(r.center << 32) | int(r.span) for r in records])
     hex_file(os.path.join(path, "replies.hex"), 48, [word for word, mask in replies])
     hex_file(os.path.join(path, "replies_mask.hex"), 48, [mask for word, mask in replies])
+    if hasattr(stim, "marks"):
+        hex_file(os.path.join(path, "marks.hex"), 32, stim.marks)
     return len(stim.words), len(records), len(replies)
 
 

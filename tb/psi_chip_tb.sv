@@ -176,6 +176,7 @@ module psi_chip_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.695;
     case (test_name)
+      "gating": case_name = "gating";
       "workload", "backpressure": case_name = "workload";
       "mbist", "mbist_fault": case_name = "mbist";
       "stress", "resets", "config", "frames", "dense", "errors", "slow": case_name = test_name;
@@ -1031,6 +1032,129 @@ module psi_chip_tb;
     $display("FIGURE cycles %0d", int'(($realtime - first_edge) / core_period));
   endtask
 
+  // gating run
+  // The case's marks.hex gives the first and last beat of an idle stretch after frame-end passes,
+  // the read that waits behind a held peak, the pipeline reset that frees it, and that peak's line and pixel.
+  localparam int GATING_MARKS = 5;
+  localparam int GATING_WAIT_CYCLES = 200;
+
+  bit          gating_run = 1'b0;
+  logic [31:0] gating_marks [0:GATING_MARKS];
+  logic [7:0]  gating_beats [$];
+  logic [47:0] gating_records [$];
+  real         gating_record_times [$];
+  logic [47:0] gating_shift = '0;
+  int          gating_count = 0;
+
+  initial begin
+    wait (stim_count != 0);
+    gating_run = (test_name == "gating");
+    if (gating_run) begin
+      require_file({case_dir, "/marks.hex"});
+      gating_marks[0] = '0;
+      $readmemh({case_dir, "/marks.hex"}, gating_marks);
+      if (int'(gating_marks[0]) != GATING_MARKS)
+        fail($sformatf("marks.hex has %0d marks, %0d expected", gating_marks[0], GATING_MARKS));
+    end
+  end
+
+  // every beat at the result port, and the records that they form
+  always @(posedge res_clk) begin
+    if (gating_run && outputs_checked && rst_n && res_valid) begin
+      gating_beats.push_back(res_data);
+      gating_shift = {gating_shift[39:0], res_data};
+      gating_count++;
+      if (gating_count == 6) begin
+        gating_records.push_back(gating_shift);
+        gating_record_times.push_back($realtime);
+        gating_count = 0;
+      end
+    end else if (!rst_n) begin
+      gating_count = 0;
+    end
+  end
+
+  function automatic int gating_reply(input int beat);
+    logic [11:0] request;
+    request = stim[beat + 1][27:16];
+    for (int i = 0; i < gating_records.size(); i++)
+      if (gating_records[i][47] && gating_records[i][43:32] == request && gating_record_times[i] > edge_time(beat))
+        return i;
+    return -1;
+  endfunction
+
+  // checks that the model leaves open
+  task automatic gating_case_checks();
+    real         idle_first;
+    real         idle_last;
+    real         reset_time;
+    real         wait_time;
+    int          held;
+    int          reply;
+    int          quiet_reads;
+    int          quiet_records;
+    logic [47:0] quiet_record;
+    logic [15:0] first_value [logic [7:0]];
+    idle_first = edge_time(int'(gating_marks[1]));
+    idle_last = edge_time(int'(gating_marks[2]));
+
+    // idle stretch after the passes
+    quiet_records = 0;
+    foreach (gating_records[i])
+      if (!gating_records[i][47] && gating_record_times[i] > idle_first && gating_record_times[i] < idle_last) begin
+        if (quiet_records == 0)
+          quiet_record = gating_records[i];
+        quiet_records++;
+      end
+    if (quiet_records != 0)
+      fail($sformatf("%0d defect records left in the idle stretch after the passes, the first %012h", quiet_records, quiet_record));
+    quiet_reads = 0;
+    for (int read = 0; read < read_total; read++) begin
+      logic [7:0]  address;
+      logic [15:0] value;
+      if (edge_time(read_beat[read]) < idle_first || edge_time(read_beat[read]) > idle_last)
+        continue;
+      quiet_reads++;
+      reply = gating_reply(read_beat[read]);
+      address = stim[read_beat[read] + 1][23:16];
+      if (reply < 0) begin
+        fail($sformatf("no reply to the read of %02h in the idle stretch", address));
+        continue;
+      end
+      value = gating_records[reply][15:0];
+      if (address == 8'h02 && value[10])
+        fail($sformatf("STATUS %04h shows pipeline_busy in the idle stretch", value));
+      else if (address != 8'h02 && first_value.exists(address) && first_value[address] != value)
+        fail($sformatf("register %02h reads %04h and later %04h in the idle stretch", address, first_value[address], value));
+      else if (!first_value.exists(address))
+        first_value[address] = value;
+    end
+    if (quiet_reads < 8)
+      fail($sformatf("%0d reads in the idle stretch, 8 expected", quiet_reads));
+
+    // read behind a held peak
+    held = gating_reply(int'(gating_marks[3]));
+    reset_time = edge_time(int'(gating_marks[4]));
+    if (held < 0) begin
+      fail("the read behind the held peak is never answered");
+    end else begin
+      wait_time = (gating_record_times[held] - reset_time) / core_period;
+      $display("held peak: the read is answered %0.1f core cycles after the pipeline reset's packet", wait_time);
+      if (wait_time <= 0.0)
+        fail("the read behind the held peak is answered before the pipeline reset");
+      else if (wait_time > GATING_WAIT_CYCLES)
+        fail($sformatf("the read behind the held peak is answered %0.1f core cycles after the pipeline reset", wait_time));
+    end
+    foreach (gating_records[i])
+      if (!gating_records[i][47] && gating_record_times[i] > edge_time(int'(gating_marks[3]))
+          && gating_records[i][43:22] == {2'b00, gating_marks[5][19:0]})
+        fail($sformatf("defect record %012h of the held peak left after the pipeline reset", gating_records[i]));
+  endtask
+
+  task automatic gating_phases();
+    gating_case_checks();
+  endtask
+
   // watchdog
   initial begin
     real limit;
@@ -1116,6 +1240,8 @@ module psi_chip_tb;
       mbist_timing_phase(16'h0004, 0);
       mbist_timing_phase(16'h0077, 16);
     end
+    if (test_name == "gating")
+      gating_phases();
     if (back_pressure)
       dropped_record_phase();
     final_checks();
