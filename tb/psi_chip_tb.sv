@@ -124,6 +124,9 @@ module psi_chip_tb;
   bit          fault_seen_address;
   int          dropped_pixels_read;
 
+  // receiver of the gating run
+  bit          ready_held = 1'b0;
+
   function automatic real edge_time(input int beat);
     return first_edge + beat * pix_period;
   endfunction
@@ -377,6 +380,8 @@ module psi_chip_tb;
   function automatic bit ready_pattern(input int edge_number);
     int segment;
     int phase;
+    if (ready_held)
+      return 1'b0;
     if (!back_pressure_on)
       return 1'b1;
     segment = (edge_number / 3000) % 5;
@@ -1151,8 +1156,92 @@ module psi_chip_tb;
         fail($sformatf("defect record %012h of the held peak left after the pipeline reset", gating_records[i]));
   endtask
 
+  // transmitter reset while back-pressure holds a record part-way
+  // A reply is cut after its first beats by res_ready at 0, a transmitter reset follows, and
+  // once res_ready is back the next six beats must be exactly the reply to a read sent after it.
+  task automatic transmitter_stall_phase();
+    logic [47:0] expected;
+    logic [15:0] dropped;
+    real         sampled;
+    int          first;
+    int          cut;
+    int          sent;
+    int          waited;
+    bench_phase = 1'b1;
+    bench_replies.delete();
+    send_packet({4'd2, 4'd7, 8'h06, 16'h0000});
+    #(3000.0);
+    if (bench_replies.size() != 1 || bench_replies[0][43:32] != 12'h706) begin
+      fail("transmitter stall: no reply to the read of DROPPED_RECORDS");
+      bench_phase = 1'b0;
+      return;
+    end
+    dropped = bench_replies[0][15:0];
+
+    // first beats of a reply, then res_ready low
+    first = gating_beats.size();
+    send_packet({4'd2, 4'd8, 8'h00, 16'h0000});
+    waited = 0;
+    while (gating_beats.size() == first && waited < 400) begin
+      @(posedge res_clk);
+      #(0.1);
+      waited++;
+    end
+    ready_held = 1'b1;
+    repeat (20) @(posedge res_clk);
+    sent = gating_beats.size() - first;
+    $display("transmitter stall: %0d beats of the reply left before res_ready fell", sent);
+    if (sent < 1 || sent > 5)
+      fail($sformatf("transmitter stall: %0d beats of the reply left, the reset must meet a part of a record", sent));
+
+    // transmitter reset
+    @(posedge pix_clk);
+    #(drive_delay);
+    pix_valid = 1'b1;
+    pix_packet = 1'b1;
+    pix_data = {4'd1, 4'd0, 8'h01, 16'h0040};
+    @(posedge pix_clk);
+    sampled = $realtime;
+    tx_quiet_start = sampled + 13.0 * core_period;
+    tx_quiet_end = sampled + 18.0 * core_period;
+    tx_discard_until = sampled + 48.0 * core_period;
+    #(drive_delay);
+    pix_valid = 1'b0;
+    pix_packet = 1'b0;
+    #(60.0 * core_period);
+    cut = gating_beats.size();
+    gating_count = 0;
+    if (cut != first + sent)
+      fail($sformatf("transmitter stall: %0d beats left while res_ready was 0", cut - first - sent));
+
+    // res_ready back, then a read
+    ready_held = 1'b0;
+    tx_discard_until = $realtime + 10.0 * core_period;
+    #(20.0 * core_period);
+    send_packet({4'd2, 4'd9, 8'h00, 16'h0000});
+    #(3000.0);
+    expected = {4'b1000, 4'd9, 8'h00, 32'h0000C0B5};
+    if (gating_beats.size() - cut != 6)
+      fail($sformatf("transmitter stall: %0d beats after the reset, the six of one reply expected", gating_beats.size() - cut));
+    for (int beat = 0; beat < 6 && cut + beat < gating_beats.size(); beat++)
+      if (gating_beats[cut + beat] != expected[47 - 8 * beat -: 8])
+        fail($sformatf("transmitter stall: beat %0d after the reset is %02h, expected %02h of reply %012h",
+                       beat, gating_beats[cut + beat], expected[47 - 8 * beat -: 8], expected));
+
+    // the cut reply is no defect record
+    bench_replies.delete();
+    send_packet({4'd2, 4'd10, 8'h06, 16'h0000});
+    #(3000.0);
+    bench_phase = 1'b0;
+    if (bench_replies.size() != 1 || bench_replies[0][43:32] != 12'hA06)
+      fail("transmitter stall: no reply to the second read of DROPPED_RECORDS");
+    else if (bench_replies[0][15:0] != dropped)
+      fail($sformatf("transmitter stall: DROPPED_RECORDS went from %0d to %0d", dropped, bench_replies[0][15:0]));
+  endtask
+
   task automatic gating_phases();
     gating_case_checks();
+    transmitter_stall_phase();
   endtask
 
   // watchdog
