@@ -1239,9 +1239,52 @@ module psi_chip_tb;
       fail($sformatf("transmitter stall: DROPPED_RECORDS went from %0d to %0d", dropped, bench_replies[0][15:0]));
   endtask
 
+  // write at the pixel-side release of the chip reset
+  // rst_n rises just after a pixel clock edge. A write sampled two edges later is still inside
+  // the synchroniser's hold and is ignored, one sampled three edges later is taken.
+  task automatic reset_release_phase();
+    logic [15:0] written;
+    logic [15:0] expected;
+    bench_phase = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      written = round == 0 ? 16'h0456 : 16'h0789;
+      expected = round == 0 ? 16'h0100 : written;
+      bench_replies.delete();
+      @(posedge pix_clk);
+      #(drive_delay);
+      chip_reset_begin();
+      repeat (6) @(posedge pix_clk);
+      #(drive_delay);
+      chip_reset_end();
+      gating_count = 0;
+      repeat (round + 1) @(posedge pix_clk);
+      #(drive_delay);
+      pix_valid = 1'b1;
+      pix_packet = 1'b1;
+      pix_data = {4'd1, 4'd0, 8'h10, written};
+      @(posedge pix_clk);
+      #(drive_delay);
+      pix_data = {4'd2, 4'(12 + round), 8'h10, 16'h0000};
+      @(posedge pix_clk);
+      #(drive_delay);
+      pix_valid = 1'b0;
+      pix_packet = 1'b0;
+      #(3000.0);
+      if (bench_replies.size() != 1 || bench_replies[0][47:16] != {4'b1000, 4'(12 + round), 8'h10, 16'h0000})
+        fail($sformatf("write sampled %0d pixel edges after rst_n rose: %0d replies to the read of THRESHOLD", round + 2, bench_replies.size()));
+      else if (bench_replies[0][15:0] != expected)
+        fail($sformatf("write sampled %0d pixel edges after rst_n rose: THRESHOLD reads %04h, expected %04h",
+                       round + 2, bench_replies[0][15:0], expected));
+      else
+        $display("write sampled %0d pixel edges after rst_n rose: THRESHOLD reads %04h", round + 2, expected);
+    end
+    bench_phase = 1'b0;
+  endtask
+
   task automatic gating_phases();
     gating_case_checks();
     transmitter_stall_phase();
+    reset_release_phase();
   endtask
 
   // watchdog
