@@ -131,3 +131,56 @@ bit  instance      macro                                unit             place i
 ===  ============  ===================================  ===============  ===========================
 
 ``MBIST_ADDR`` holds the word address of the first failing read in time in any macro. All macros step through the same addresses together, so that address belongs to at least one of the macros whose bits are set, and the first failure of another macro later in the test leaves no address.
+
+Clock gates in the testbench
+----------------------------
+
+A clock gate that opens one edge late, stays closed through a soft reset or closes while a one-cycle flag is still set shows at the pins only as a wrong register value, a missing or extra record, or a reply that never leaves. The run ``gating`` of the functional testbench ``psi_chip_tb`` (``+test=gating``) sets up each such case of Cobh-PSI plan, Clock gating, and judges only what leaves the result port. Its stimulus is the case ``tests/cases/gating``, which ``model/gen_cases.py`` writes with the records and replies that the reference model expects, as for the other runs. The bench adds the checks that the model leaves open, and it runs two phases of its own after the case. The run simulates 1.5 ms, which takes about 1 s on the RTL.
+
+=====================  ==============================================================  ==============================================================
+part                   stimulus                                                        checks beyond the model's records and replies
+=====================  ==============================================================  ==============================================================
+reset release          a chip reset, then a write of ``THRESHOLD`` sampled at the      the read returns the written value
+                       third ``pix_clk`` edge after ``rst_n`` rises, and a read of it
+saturating counter     70,000 pixels to the unaligned receiver, a write of             ``DROPPED_PIXELS`` reads 0xFFFF, 0 after the write and 10
+                       ``DROPPED_PIXELS``, then 10 pixels during and after a pipeline  after the pixels
+                       reset
+memory test first      a chip reset, then ``CONTROL.mbist_start`` as the first         ``STATUS``, ``MBIST_FAIL`` and ``MBIST_ADDR`` 12,650 core
+                       packet, with no pixel since the reset                           cycles after the start, and the same values again 73,000 core
+                                                                                       cycles later
+long blanking          a frame of eight lines with a line period of 3.05 A, where A    no record of line 1 and the pixel-0 records of lines 0 and 2,
+                       is the line's active span. ``THRESHOLD`` = 0x7FFF is written    the latency bounds of the records of lines 4 to 7 from the
+                       1,000 cycles into the blanking before line 5, and 0x0100 with   frame-end passes, and ``STATUS.flush_busy`` and ``LINE_COUNT``
+                       a new centre tap before line 6. Line 1 has defects at pixels 0  read during the passes and after
+                       and 500.
+idle after the passes  the last line of that frame ends with a peak at pixel 1022      no defect record in the 10,400 core cycles after the passes,
+                       that the spacing rule suppresses, then four registers are read  ``STATUS.pipeline_busy`` at 0, and equal values of
+                       twice, 5,000 core cycles apart                                  ``SUPPRESSED_PEAKS``, ``LINE_COUNT`` and ``DROPPED_RECORDS``
+                                                                                       in both reads
+held peak              a line stopped at pixel 605 while ``psi_peak`` holds the peak   the reply leaves after the reset's packet and within 200 core
+                       of line 1 at pixel 600, a read of ``ID`` 200 core cycles        cycles of it, and no record of line 1, pixel 600 ever leaves
+                       later, a pipeline reset, and a new frame of six lines
+transmitter stall      bench phase: a reply cut after its third beat by ``res_ready``  no beat while ``res_ready`` is 0, then exactly the six beats
+                       at 0, a transmitter reset, ``res_ready`` back 60 core cycles    of the ``ID`` reply, and ``DROPPED_RECORDS`` unchanged
+                       later and a read of ``ID``
+reset hold             bench phase: a chip reset, a write of ``THRESHOLD`` sampled at  ``THRESHOLD`` reads 0x0100 after the write at the second edge,
+                       the second ``pix_clk`` edge after ``rst_n`` rises and a read,   which the synchroniser still holds, and the written value
+                       then the same with the write at the third edge                  after the write at the third edge
+=====================  ==============================================================  ==============================================================
+
+Each part fails on a copy of the RTL with one fault put in on purpose. The copies are not kept.
+
+=====================  ====================================================================================================
+part                   fault
+=====================  ====================================================================================================
+reset release          ``u_cg_bank`` of ``psi_cfg`` never enabled
+saturating counter     ``u_cg_count`` of ``psi_cfg`` not enabled by a write of a counter
+memory test first      the root gates of ``psi_quality``, ``psi_unwrap`` and ``psi_filter`` not held open by the memory
+                       test
+long blanking          the line timer of ``psi_frame`` stopped between frame-end passes, and, in a second copy, the root
+                       gate of ``psi_peak`` enabled one edge after the first slot of a pass
+idle after the passes  the root gate of ``psi_peak`` closed with its record and suppression flags still set
+held peak              the root gate of ``psi_peak`` held open neither by a candidate nor by the pipeline reset
+transmitter stall      ``u_cg_serial`` of ``psi_tx`` enabled only when a beat can move
+reset hold             the pixel port's valid register released by the core clock's reset synchroniser
+=====================  ====================================================================================================
