@@ -124,6 +124,9 @@ module psi_chip_tb;
   bit          fault_seen_address;
   int          dropped_pixels_read;
 
+  // receiver of the gating run
+  bit          ready_held = 1'b0;
+
   function automatic real edge_time(input int beat);
     return first_edge + beat * pix_period;
   endfunction
@@ -176,6 +179,7 @@ module psi_chip_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.695;
     case (test_name)
+      "gating": case_name = "gating";
       "workload", "backpressure": case_name = "workload";
       "mbist", "mbist_fault": case_name = "mbist";
       "stress", "resets", "config", "frames", "dense", "errors", "slow", "limits": case_name = test_name;
@@ -376,6 +380,8 @@ module psi_chip_tb;
   function automatic bit ready_pattern(input int edge_number);
     int segment;
     int phase;
+    if (ready_held)
+      return 1'b0;
     if (!back_pressure_on)
       return 1'b1;
     segment = (edge_number / 3000) % 5;
@@ -1177,6 +1183,256 @@ module psi_chip_tb;
     $display("FIGURE cycles %0d", int'(($realtime - first_edge) / core_period));
   endtask
 
+  // gating run
+  // The case's marks.hex gives the first and last beat of an idle stretch after frame-end passes,
+  // the read that waits behind a held peak, the pipeline reset that frees it, and that peak's line and pixel.
+  localparam int GATING_MARKS = 5;
+  localparam int GATING_WAIT_CYCLES = 200;
+
+  bit          gating_run = 1'b0;
+  logic [31:0] gating_marks [0:GATING_MARKS];
+  logic [7:0]  gating_beats [$];
+  logic [47:0] gating_records [$];
+  real         gating_record_times [$];
+  logic [47:0] gating_shift = '0;
+  int          gating_count = 0;
+
+  initial begin
+    wait (stim_count != 0);
+    gating_run = (test_name == "gating");
+    if (gating_run) begin
+      require_file({case_dir, "/marks.hex"});
+      gating_marks[0] = '0;
+      $readmemh({case_dir, "/marks.hex"}, gating_marks);
+      if (int'(gating_marks[0]) != GATING_MARKS)
+        fail($sformatf("marks.hex has %0d marks, %0d expected", gating_marks[0], GATING_MARKS));
+    end
+  end
+
+  // every beat at the result port, and the records that they form
+  always @(posedge res_clk) begin
+    if (gating_run && outputs_checked && rst_n && res_valid) begin
+      gating_beats.push_back(res_data);
+      gating_shift = {gating_shift[39:0], res_data};
+      gating_count++;
+      if (gating_count == 6) begin
+        gating_records.push_back(gating_shift);
+        gating_record_times.push_back($realtime);
+        gating_count = 0;
+      end
+    end else if (!rst_n) begin
+      gating_count = 0;
+    end
+  end
+
+  function automatic int gating_reply(input int beat);
+    logic [11:0] request;
+    request = stim[beat + 1][27:16];
+    for (int i = 0; i < gating_records.size(); i++)
+      if (gating_records[i][47] && gating_records[i][43:32] == request && gating_record_times[i] > edge_time(beat))
+        return i;
+    return -1;
+  endfunction
+
+  // checks that the model leaves open
+  task automatic gating_case_checks();
+    real         idle_first;
+    real         idle_last;
+    real         reset_time;
+    real         wait_time;
+    int          held;
+    int          reply;
+    int          quiet_reads;
+    int          quiet_records;
+    logic [47:0] quiet_record;
+    logic [15:0] first_value [logic [7:0]];
+    idle_first = edge_time(int'(gating_marks[1]));
+    idle_last = edge_time(int'(gating_marks[2]));
+
+    // idle stretch after the passes
+    quiet_records = 0;
+    foreach (gating_records[i])
+      if (!gating_records[i][47] && gating_record_times[i] > idle_first && gating_record_times[i] < idle_last) begin
+        if (quiet_records == 0)
+          quiet_record = gating_records[i];
+        quiet_records++;
+      end
+    if (quiet_records != 0)
+      fail($sformatf("%0d defect records left in the idle stretch after the passes, the first %012h", quiet_records, quiet_record));
+    quiet_reads = 0;
+    for (int read = 0; read < read_total; read++) begin
+      logic [7:0]  address;
+      logic [15:0] value;
+      if (edge_time(read_beat[read]) < idle_first || edge_time(read_beat[read]) > idle_last)
+        continue;
+      quiet_reads++;
+      reply = gating_reply(read_beat[read]);
+      address = stim[read_beat[read] + 1][23:16];
+      if (reply < 0) begin
+        fail($sformatf("no reply to the read of %02h in the idle stretch", address));
+        continue;
+      end
+      value = gating_records[reply][15:0];
+      if (address == 8'h02 && value[10])
+        fail($sformatf("STATUS %04h shows pipeline_busy in the idle stretch", value));
+      else if (address != 8'h02 && first_value.exists(address) && first_value[address] != value)
+        fail($sformatf("register %02h reads %04h and later %04h in the idle stretch", address, first_value[address], value));
+      else if (!first_value.exists(address))
+        first_value[address] = value;
+    end
+    if (quiet_reads < 8)
+      fail($sformatf("%0d reads in the idle stretch, 8 expected", quiet_reads));
+
+    // read behind a held peak
+    held = gating_reply(int'(gating_marks[3]));
+    reset_time = edge_time(int'(gating_marks[4]));
+    if (held < 0) begin
+      fail("the read behind the held peak is never answered");
+    end else begin
+      wait_time = (gating_record_times[held] - reset_time) / core_period;
+      $display("held peak: the read is answered %0.1f core cycles after the pipeline reset's packet", wait_time);
+      if (wait_time <= 0.0)
+        fail("the read behind the held peak is answered before the pipeline reset");
+      else if (wait_time > GATING_WAIT_CYCLES)
+        fail($sformatf("the read behind the held peak is answered %0.1f core cycles after the pipeline reset", wait_time));
+    end
+    foreach (gating_records[i])
+      if (!gating_records[i][47] && gating_record_times[i] > edge_time(int'(gating_marks[3]))
+          && gating_records[i][43:22] == {2'b00, gating_marks[5][19:0]})
+        fail($sformatf("defect record %012h of the held peak left after the pipeline reset", gating_records[i]));
+  endtask
+
+  // transmitter reset while back-pressure holds a record part-way
+  // A reply is cut after its first beats by res_ready at 0, a transmitter reset follows, and
+  // once res_ready is back the next six beats must be exactly the reply to a read sent after it.
+  task automatic transmitter_stall_phase();
+    logic [47:0] expected;
+    logic [15:0] dropped;
+    real         sampled;
+    int          first;
+    int          cut;
+    int          sent;
+    int          waited;
+    bench_phase = 1'b1;
+    bench_replies.delete();
+    send_packet({4'd2, 4'd7, 8'h06, 16'h0000});
+    #(3000.0);
+    if (bench_replies.size() != 1 || bench_replies[0][43:32] != 12'h706) begin
+      fail("transmitter stall: no reply to the read of DROPPED_RECORDS");
+      bench_phase = 1'b0;
+      return;
+    end
+    dropped = bench_replies[0][15:0];
+
+    // first beats of a reply, then res_ready low
+    first = gating_beats.size();
+    send_packet({4'd2, 4'd8, 8'h00, 16'h0000});
+    waited = 0;
+    while (gating_beats.size() == first && waited < 400) begin
+      @(posedge res_clk);
+      #(0.1);
+      waited++;
+    end
+    ready_held = 1'b1;
+    repeat (20) @(posedge res_clk);
+    sent = gating_beats.size() - first;
+    $display("transmitter stall: %0d beats of the reply left before res_ready fell", sent);
+    if (sent < 1 || sent > 5)
+      fail($sformatf("transmitter stall: %0d beats of the reply left, the reset must meet a part of a record", sent));
+
+    // transmitter reset
+    @(posedge pix_clk);
+    #(drive_delay);
+    pix_valid = 1'b1;
+    pix_packet = 1'b1;
+    pix_data = {4'd1, 4'd0, 8'h01, 16'h0040};
+    @(posedge pix_clk);
+    sampled = $realtime;
+    tx_quiet_start = sampled + 13.0 * core_period;
+    tx_quiet_end = sampled + 18.0 * core_period;
+    tx_discard_until = sampled + 48.0 * core_period;
+    #(drive_delay);
+    pix_valid = 1'b0;
+    pix_packet = 1'b0;
+    #(60.0 * core_period);
+    cut = gating_beats.size();
+    gating_count = 0;
+    if (cut != first + sent)
+      fail($sformatf("transmitter stall: %0d beats left while res_ready was 0", cut - first - sent));
+
+    // res_ready back, then a read
+    ready_held = 1'b0;
+    tx_discard_until = $realtime + 10.0 * core_period;
+    #(20.0 * core_period);
+    send_packet({4'd2, 4'd9, 8'h00, 16'h0000});
+    #(3000.0);
+    expected = {4'b1000, 4'd9, 8'h00, 32'h0000C0B5};
+    if (gating_beats.size() - cut != 6)
+      fail($sformatf("transmitter stall: %0d beats after the reset, the six of one reply expected", gating_beats.size() - cut));
+    for (int beat = 0; beat < 6 && cut + beat < gating_beats.size(); beat++)
+      if (gating_beats[cut + beat] != expected[47 - 8 * beat -: 8])
+        fail($sformatf("transmitter stall: beat %0d after the reset is %02h, expected %02h of reply %012h",
+                       beat, gating_beats[cut + beat], expected[47 - 8 * beat -: 8], expected));
+
+    // the cut reply is no defect record
+    bench_replies.delete();
+    send_packet({4'd2, 4'd10, 8'h06, 16'h0000});
+    #(3000.0);
+    bench_phase = 1'b0;
+    if (bench_replies.size() != 1 || bench_replies[0][43:32] != 12'hA06)
+      fail("transmitter stall: no reply to the second read of DROPPED_RECORDS");
+    else if (bench_replies[0][15:0] != dropped)
+      fail($sformatf("transmitter stall: DROPPED_RECORDS went from %0d to %0d", dropped, bench_replies[0][15:0]));
+  endtask
+
+  // write at the pixel-side release of the chip reset
+  // rst_n rises just after a pixel clock edge. A write sampled two edges later is still inside
+  // the synchroniser's hold and is ignored, one sampled three edges later is taken.
+  task automatic reset_release_phase();
+    logic [15:0] written;
+    logic [15:0] expected;
+    bench_phase = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      written = round == 0 ? 16'h0456 : 16'h0789;
+      expected = round == 0 ? 16'h0100 : written;
+      bench_replies.delete();
+      @(posedge pix_clk);
+      #(drive_delay);
+      chip_reset_begin();
+      repeat (6) @(posedge pix_clk);
+      #(drive_delay);
+      chip_reset_end();
+      gating_count = 0;
+      repeat (round + 1) @(posedge pix_clk);
+      #(drive_delay);
+      pix_valid = 1'b1;
+      pix_packet = 1'b1;
+      pix_data = {4'd1, 4'd0, 8'h10, written};
+      @(posedge pix_clk);
+      #(drive_delay);
+      pix_data = {4'd2, 4'(12 + round), 8'h10, 16'h0000};
+      @(posedge pix_clk);
+      #(drive_delay);
+      pix_valid = 1'b0;
+      pix_packet = 1'b0;
+      #(3000.0);
+      if (bench_replies.size() != 1 || bench_replies[0][47:16] != {4'b1000, 4'(12 + round), 8'h10, 16'h0000})
+        fail($sformatf("write sampled %0d pixel edges after rst_n rose: %0d replies to the read of THRESHOLD", round + 2, bench_replies.size()));
+      else if (bench_replies[0][15:0] != expected)
+        fail($sformatf("write sampled %0d pixel edges after rst_n rose: THRESHOLD reads %04h, expected %04h",
+                       round + 2, bench_replies[0][15:0], expected));
+      else
+        $display("write sampled %0d pixel edges after rst_n rose: THRESHOLD reads %04h", round + 2, expected);
+    end
+    bench_phase = 1'b0;
+  endtask
+
+  task automatic gating_phases();
+    gating_case_checks();
+    transmitter_stall_phase();
+    reset_release_phase();
+  endtask
+
   // watchdog
   initial begin
     real limit;
@@ -1268,6 +1524,8 @@ module psi_chip_tb;
       mbist_timing_phase(16'h0004, 0);
       mbist_timing_phase(16'h0077, 16);
     end
+    if (test_name == "gating")
+      gating_phases();
     if (back_pressure)
       dropped_record_phase();
     final_checks();
