@@ -67,8 +67,7 @@
       "+test=backpressure",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_hl2 +sram_fault_second=421",
-      "+test=slow",
-      "+test=limits"
+      "+test=slow"
     ]
   },
   "spec": "doc/plan.rst",

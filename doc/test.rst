@@ -142,8 +142,12 @@ run               stimulus and checks
 ================  ==========================================================================================
 ``workload``      three frames of eight lines at 100 MHz with settings changed between frames and inside one,
                   records and replies against the model, the latency bounds, and the power windows
-``gating``        the cases of Cobh-PSI plan, Clock gating, in which a clock gate could miss an event or keep
-                  a stale state, with checks beyond the model's (see Clock-gating run)
+``gating``        frames at the limits of the arithmetic: a steep tilt that wraps the fringe order past 32 and
+                  saturates residuals, line-mean removal seen through negative taps, the largest vertical taps
+                  without a shift so that the vertical sum and the amplitude saturate, dirt from line 0 on,
+                  and a frame of 66 lines with every setting changed while its passes run. Then a chip reset
+                  and the cases of Cobh-PSI plan, Clock gating, in which a clock gate could miss an event or
+                  keep a stale state, with checks beyond the model's (see Clock-gating run)
 ``stress``        two frames of ten lines at one pixel per core cycle, the throughput and no dropped pixel,
                   then two pipeline resets in a stream of pixels at that rate: one inside a line after a
                   line gap, one in the blanking with pixels that follow a line gap while the reset runs. Every
@@ -171,16 +175,12 @@ run               stimulus and checks
                   ``MBIST_ADDR`` read 347, the first failing read of the ascending elements
 ``slow``          a 25 ns pixel clock, a memory-test start after a line with a late last pixel, and one pixel
                   in eight cycles
-``limits``        a steep tilt that wraps the fringe order past 32 and saturates residuals, line-mean removal
-                  seen through negative taps, the largest vertical taps without a shift so that the vertical
-                  sum and the amplitude saturate, dirt from line 0 on, and a frame of 66 lines with every
-                  setting changed while its passes run
 ================  ==========================================================================================
 
 Clock-gating run
 ~~~~~~~~~~~~~~~~
 
-A clock gate that opens one edge late, stays closed through a soft reset or closes while a one-cycle flag is still set shows at the pins only as a wrong register value, a missing or extra record, or a reply that never leaves. The run ``gating`` sets up each such case of Cobh-PSI plan, Clock gating, and judges only what leaves the result port. Its stimulus is the case ``tests/cases/gating``, which ``model/gen_cases.py`` writes with the records and replies that the reference model expects, as for the other runs. The bench adds the checks that the model leaves open, and it runs two phases of its own after the case. The run simulates 1.5 ms, which takes about 1 s on the RTL.
+A clock gate that opens one edge late, stays closed through a soft reset or closes while a one-cycle flag is still set shows at the pins only as a wrong register value, a missing or extra record, or a reply that never leaves. The run ``gating`` sets up each such case of Cobh-PSI plan, Clock gating, and judges only what leaves the result port. Its stimulus is the case ``tests/cases/gating``, which ``model/gen_cases.py`` writes with the records and replies that the reference model expects, as for the other runs. The parts below follow the frames at the limits of the arithmetic, from the chip reset that clears their settings on. The bench adds the checks that the model leaves open, and it runs two phases of its own after the case. The whole run simulates 2.7 ms, which takes about 2 s on the RTL.
 
 =====================  ==============================================================  ==============================================================
 part                   stimulus                                                        checks beyond the model's records and replies

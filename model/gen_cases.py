@@ -627,8 +627,7 @@ def case_slow():
     return stim, SLOW_PIX_PERIOD_NS
 
 
-def case_limits():
-    stim = Stim()
+def limits_frames(stim):
     stim.idle(40)
     blank = 80
 
@@ -701,7 +700,6 @@ def case_limits():
     flush_idle(stim, starts)
     stim.reads((m.ADDR_LINE_COUNT, m.ADDR_FRAME_COUNT, m.ADDR_THRESHOLD))
     stim.idle(100)
-    return stim, PIX_PERIOD_NS
 
 
 CASES = {
@@ -714,7 +712,6 @@ CASES = {
     "dense": case_dense,
     "errors": case_errors,
     "slow": case_slow,
-    "limits": case_limits,
 }
 
 
@@ -730,6 +727,9 @@ def unaligned_pixels(stim, count):
 def case_gating():
     stim = Stim()
     marks = {}
+
+    # frames at the limits of the arithmetic, whose settings the chip reset below clears
+    limits_frames(stim)
     stim.idle(40)
 
     # write in the first pixel cycle after a chip reset

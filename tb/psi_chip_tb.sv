@@ -182,7 +182,7 @@ module psi_chip_tb;
       "gating": case_name = "gating";
       "workload", "backpressure": case_name = "workload";
       "mbist", "mbist_fault": case_name = "mbist";
-      "stress", "resets", "config", "frames", "dense", "errors", "slow", "limits": case_name = test_name;
+      "stress", "resets", "config", "frames", "dense", "errors", "slow": case_name = test_name;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
