@@ -56,6 +56,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=gating",
       "+test=stress",
       "+test=resets",
       "+test=config",
@@ -64,7 +65,7 @@
       "+test=errors",
       "+test=backpressure",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_hl2",
+      "+test=mbist_fault +sram_fault=u_hl2 +sram_fault_second=421",
       "+test=slow"
     ]
   },
