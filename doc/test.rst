@@ -154,7 +154,8 @@ run               stimulus and checks
                   pixel after the ``CONTROL`` write must be counted in ``DROPPED_PIXELS``, and none may set
                   ``STATUS.framing``. Last, a burst of 64 packet words at 200 MHz overfills the receive FIFO,
                   which must set ``STATUS.fifo_overflow``
-``resets``        every soft reset in the blanking and inside lines, all three at once, and the chip reset
+``resets``        every soft reset in the blanking and inside lines, a frame end after a receiver reset that
+                  cut a line, which must start no passes, all three soft resets at once, and the chip reset
                   inside a frame from a random start, then the chip reset at 12 points of a packet's crossing
                   and each soft reset against a train of reads. Last, ``test_mode`` is raised and lowered while
                   ``rst_n`` is 0: ``res_clk`` must follow ``core_clk`` and ``res_valid`` stay 0, and a read

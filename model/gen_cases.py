@@ -300,6 +300,11 @@ def case_resets():
     stim.write(m.ADDR_DROPPED_PIXELS, 0)
     stim.idle(60)
 
+    # the aborted line closed its frame, so a frame end finds none and starts no passes
+    stim.control(m.CONTROL_FRAME_END)
+    stim.idle(window)
+    stim.reads((m.ADDR_STATUS,))
+
     # transmitter reset in the blanking, with a read in its middle
     scene = Scene(1010, base=25000, bumps=[])
     starts = stim.frame(scene, 2, blank)
