@@ -65,7 +65,7 @@
       "+test=errors",
       "+test=backpressure",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_hl2 +sram_fault_second=421",
+      "+test=mbist_fault +sram_fault=u_hl2 +sram_fault_second=421 +sram_coupling=100",
       "+test=slow"
     ]
   },

@@ -172,8 +172,11 @@ run               stimulus and checks
                   in ``DROPPED_RECORDS``
 ``mbist``         the memory test, its refusal with pixels in flight, a start during the test, and
                   ``STATUS.mbist_busy`` within 10,240 and 10,400 core cycles with and without soft resets
-``mbist_fault``   bit 30 of words 347 and 421 of ``u_hl2`` stuck at 0. ``MBIST_FAIL`` must have bit 5 set and
-                  ``MBIST_ADDR`` read 347, the first failing read of the ascending elements
+``mbist_fault``   bit 30 of words 347 and 421 of ``u_hl2`` stuck at 0, and in each of the other six macros a
+                  coupled cell: a 0 written to bit 12 of word 101 clears that bit of word 100, which only a
+                  read of what word 100 stores can find. ``MBIST_FAIL`` must read 0x7F, with bit 5 from the
+                  stuck cells, and ``MBIST_ADDR`` 347, the first failing read of the ascending elements, since
+                  the coupled cells fail only in the fifth element
 ``slow``          a 25 ns pixel clock, a memory-test start after a line with a late last pixel, and one pixel
                   in eight cycles
 ================  ==========================================================================================

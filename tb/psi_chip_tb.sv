@@ -53,6 +53,7 @@ module psi_chip_tb;
   bit    random_start;
   bit    fault_run;
   int    fault_macro;
+  int    fault_bits;
   int    fault_address;
   int    errors = 0;
 
@@ -227,6 +228,11 @@ module psi_chip_tb;
         end
       endcase
       void'($value$plusargs("sram_fault_address=%d", fault_address));
+
+      // the coupled words of the other six macros fail after the stuck cell's first read
+      fault_bits = 1 << fault_macro;
+      if ($test$plusargs("sram_coupling="))
+        fault_bits = 'h7F;
     end
     $display("run %s: case %s, core period %0.3f ns, pixel period %0.3f ns", test_name, case_dir, core_period, pix_period);
   endtask
@@ -585,7 +591,7 @@ module psi_chip_tb;
         expected[2] = 1'b0;
       if (address == 8'h03) begin
         variant = expected;
-        variant[15:0] = expected[15:0] | 16'(1 << fault_macro);
+        variant[15:0] = expected[15:0] | 16'(fault_bits);
         if (((variant ^ reply) & mask) == '0) begin
           fault_seen_fail = 1'b1;
           return 1'b1;
@@ -1177,7 +1183,7 @@ module psi_chip_tb;
       end
     end
     if (fault_run && !(fault_seen_fail && fault_seen_address))
-      fail($sformatf("the stuck cell of macro %0d was not reported in MBIST_FAIL and MBIST_ADDR", fault_macro));
+      fail($sformatf("the faulty cells were not reported, MBIST_FAIL %02h and MBIST_ADDR %0d expected", fault_bits, fault_address % 512));
     if (latency_checked && record_count != 0)
       $display("least latency margin %0.2f core cycles over %0d records", least_margin, record_count);
     $display("FIGURE cycles %0d", int'(($realtime - first_edge) / core_period));

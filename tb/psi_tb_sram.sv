@@ -23,6 +23,8 @@ module psi_tb_sram #(
   input  logic [WIDTH-1:0] A_BIST_BM
 );
 
+  localparam int COUPLING_BIT = 12;
+
   logic [WIDTH-1:0] memory [0:511];
   real              clock_period = CLOCK_PERIOD;
   real              change_time = -1.0e9;
@@ -32,6 +34,8 @@ module psi_tb_sram #(
   int               fault_second;
   int               fault_bit;
   int               fault_value;
+  logic             coupling_on;
+  int               coupling_address;
 
   // stuck-at cell
   // A run selects one cell by a part of the instance path (+sram_fault=u_pm1).
@@ -56,6 +60,14 @@ module psi_tb_sram #(
     return result;
   endfunction
 
+  // coupled cells
+  // With +sram_coupling=N, every macro without the stuck cell couples word N + 1 to word N.
+  // A write that leaves a 0 in bit 12 of word N + 1 clears that bit of word N as well, which
+  // only a read of what word N stores can find: March C- finds it in its fifth element.
+  function automatic bit couples(input int address, input logic [WIDTH-1:0] word);
+    return coupling_on && address == coupling_address + 1 && !word[COUPLING_BIT];
+  endfunction
+
   // power-up content
   initial begin
     string part;
@@ -68,6 +80,7 @@ module psi_tb_sram #(
       fault_on = path_contains($sformatf("%m"), {part, "."});
     void'($value$plusargs("sram_fault_address=%d", fault_address));
     void'($value$plusargs("sram_fault_second=%d", fault_second));
+    coupling_on = $value$plusargs("sram_coupling=%d", coupling_address) && !fault_on;
     void'($value$plusargs("sram_fault_bit=%d", fault_bit));
     void'($value$plusargs("sram_fault_value=%d", fault_value));
     if (fault_bit >= WIDTH)
@@ -76,6 +89,9 @@ module psi_tb_sram #(
       $display("sram model %m: cell %0d bit %0d stuck at %0d", fault_address, fault_bit, fault_value);
     if (fault_on && fault_second >= 0)
       $display("sram model %m: cell %0d bit %0d stuck at %0d", fault_second, fault_bit, fault_value);
+    if (coupling_on)
+      $display("sram model %m: a 0 written to bit %0d of word %0d clears it in word %0d", COUPLING_BIT,
+               coupling_address + 1, coupling_address);
     for (int address = 0; address < 512; address++)
       for (int chunk = 0; chunk < WIDTH; chunk += 32)
         memory[address][chunk +: 32] = $urandom;
@@ -90,6 +106,8 @@ module psi_tb_sram #(
     if (!A_BIST_EN && A_MEN) begin
       if (A_WEN)
         memory[A_ADDR] <= stuck(A_ADDR, (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM));
+      if (A_WEN && couples(A_ADDR, (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM)))
+        memory[coupling_address][COUPLING_BIT] <= 1'b0;
       if (A_REN && A_WEN)
         A_DOUT <= stuck(A_ADDR, (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM));
       else if (A_REN)
@@ -102,6 +120,8 @@ module psi_tb_sram #(
     if (A_BIST_EN && A_BIST_MEN) begin
       if (A_BIST_WEN)
         memory[A_BIST_ADDR] <= stuck(A_BIST_ADDR, (memory[A_BIST_ADDR] & ~A_BIST_BM) | (A_BIST_DIN & A_BIST_BM));
+      if (A_BIST_WEN && couples(A_BIST_ADDR, (memory[A_BIST_ADDR] & ~A_BIST_BM) | (A_BIST_DIN & A_BIST_BM)))
+        memory[coupling_address][COUPLING_BIT] <= 1'b0;
       if (A_BIST_REN && A_BIST_WEN)
         A_DOUT <= stuck(A_BIST_ADDR, (memory[A_BIST_ADDR] & ~A_BIST_BM) | (A_BIST_DIN & A_BIST_BM));
       else if (A_BIST_REN)
