@@ -97,3 +97,65 @@ The plan was reviewed against the requirements before design work, by working co
      - With no limit on outstanding reads, a burst of reads must either drop a reply or stall the receive FIFO.
      - At most four reads are outstanding. A fifth is refused with a sticky flag and no reply, and the receiver never stalls.
      - bench run ``errors``
+
+Review of the gating plan
+-------------------------
+
+The gating plan (Cobh-PSI plan, Clock gating) was reviewed once more on its own, from the specification alone, by working concrete cases through it: a register write in the first cycle after reset, a readback while the pipeline is idle, a record in flight when a gate closes, scan and the memory test through each gate, a soft reset with a gate closed, a frame-end pass, the timing of the enables and the saturating counters. Findings G1 to G9 changed the text of the plan; the RTL already behaved as the corrected text says. Each has a part of the bench run ``gating`` (Cobh-PSI production test, Clock-gating run), which failed on a copy of the RTL with the fault put in on purpose. Severity H means a fault if built as the text read, M a gap in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 40 35 30
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - H
+     - A line stops while ``psi_peak`` holds a candidate, its root gate closes, and a pipeline reset never reaches the closed unit, so the held candidate blocks every reply.
+     - The plan states that the pipeline soft reset is in every root enable, and that "no gated register has a soft reset" holds only for the new gates.
+     - part ``held peak``
+   * - G2
+     - H
+     - The memory test runs with ``test_mode`` and ``scan_en`` at 0, so root gates enabled only by pixel work never clock ``psi_mbist``, the macros or the capture flip-flops.
+     - The plan states that the memory test holds open the gates of ``psi_mbist`` and of the units that own macros until its result registers are written.
+     - part ``memory test first``, runs ``mbist`` and ``mbist_fault``
+   * - G3
+     - H
+     - A root gate that opens one edge after the first slot of a line loses pixel 0 and misses the shadow load, so the line runs with the old settings.
+     - The plan states that each root enable includes the valid of the slots arriving from the unit before.
+     - part ``long blanking``
+   * - G4
+     - M
+     - If the serialiser's gate opened only when a beat can move, a transmitter reset during back-pressure would leave a half-sent record whose tail leaves later.
+     - The plan states that ``u_cg_serial`` opens at every edge where ``res_clk`` falls, so the 16-cycle reset meets eight of its edges, and lists it among what switches in idle.
+     - part ``transmitter stall``
+   * - G5
+     - M
+     - If the timer that starts each frame-end pass were behind ``u_cg_release``, it would stop between passes and the next pass would never start.
+     - The plan names the free-running line timer as the pass timer.
+     - part ``long blanking``
+   * - G6
+     - M
+     - A one-cycle pulse or valid flag behind a gate stays set once the gate closes (endless slots, counters counting every cycle).
+     - The plan lists the slot valid and the event pulses among the free-running flip-flops.
+     - part ``idle after the passes``
+   * - G7
+     - M
+     - A write sampled while the pixel side's reset synchroniser still holds must be ignored, and one sampled after must land in the register bank through its gate.
+     - None needed; the case is kept as a test.
+     - parts ``reset release`` and ``reset hold``
+   * - G8
+     - M
+     - The enables of the gates near the root meet the gate's clock earlier than the flip-flops' clock, and the chain moved behind a gate makes that clock earlier still.
+     - The plan states that the gate cell's Liberty carries setup and hold on its enable, so sign-off times every enable in every mode and corner.
+     - sign-off ``slack`` at both levels
+   * - G9
+     - M
+     - With ``test_mode`` in every test enable, the gates are open in capture and the enable logic is not tested by scan.
+     - Stated in the plan as a limit of scan coverage.
+     - none (a known limit)
+
+The review also worked through a readback of counters and coefficients while the pipeline is idle, a record held in the queue through back-pressure, a receiver reset while the receiving gates are closed, the pixel side's gates, ``in_data`` holding its last valid beat, glitches of the reset term and the saturating counters, and found them handled as written. The saturating counter is part ``saturating counter`` of the run ``gating``.
