@@ -87,6 +87,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 # port budgets count from the built tree, so timing is repaired in the hook, after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PSI_FLOW)/post_cts.tcl
+# the kit's fanout limit, which the hook after the tree also holds on clock nets
+export PSI_CLOCK_FANOUT = 8
 # memories clocked this far ahead of the flip-flops behind the same gate, in ns
 export PSI_MACRO_CLOCK_LEAD = 0.4
 # a hold margin of 30 ps left nothing at sign-off on this kit
@@ -98,6 +100,8 @@ export MAX_ROUTING_LAYER = Metal5
 # last hold repair on the routed database with extracted parasitics, then the result domain's test clock
 export POST_DETAIL_ROUTE_TCL = $(PSI_FLOW)/post_route.tcl
 export PSI_ECO_HOLD_MARGIN = 0.1
+# register paths below this setup slack in the routed session get 4-drive buffers (run r09)
+export PSI_ECO_SETUP_MARGIN = 0.3
 # delay buffers left on the result clock multiplexers' test inputs
 export PSI_TEST_CLOCK_KEEP = 5
 # decap cells go in ahead of detailed routing, so the fillers are plain

@@ -31,6 +31,34 @@ global_route -start_incremental -allow_congestion
 # capacitance and slew on extracted parasitics, which read up to 20% above the estimates
 repair_design
 
+# setup of register paths near zero
+# A hold delay cell shared with a functional path can leave that path short of setup at the slow
+# corner: run r09's sign-off found ready_sample to the serialiser at -0.135 ns behind one delay cell and
+# four single-drive fanout buffers, where this session read +0.141 ns with nominal parasitics and no
+# derates. Every 1- and 2-drive buffer on a register path below PSI_ECO_SETUP_MARGIN becomes a 4-drive
+# one in place, and is placed and routed again with the hold repair's cells. Output ports are left out,
+# since this session mixes the corners' latencies of the divided result clock.
+set setup_margin $::env(PSI_ECO_SETUP_MARGIN)
+set upsized 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+  set endpoint [get_property $path_end endpoint]
+  if { [get_property $endpoint is_port] } {
+    continue
+  }
+  puts [format "setup %.3f ns at %s" [get_property $path_end slack] [get_full_name $endpoint]]
+  foreach point [get_property $path_end points] {
+    set inst [[get_property $point pin] instance]
+    if { $inst == "NULL" || $inst == "" } {
+      continue
+    }
+    if { [lsearch {sg13g2_buf_1 sg13g2_buf_2} [get_property $inst ref_name]] >= 0 } {
+      replace_cell $inst sg13g2_buf_4
+      incr upsized
+    }
+  }
+}
+puts "setup repair: $upsized buffers made 4-drive"
+
 set endpoints [get_pins -hierarchical {*/A_DIN* */A_ADDR* */A_BM* */A_MEN */A_WEN */A_REN */D */SCD */SCE}]
 set repaired 0
 set skipped 0

@@ -4,6 +4,7 @@ source $::env(PSI_SDC_FILE)
 estimate_parasitics -placement
 source $::env(PSI_FLOW)/macro_clock.tcl
 source $::env(PSI_FLOW)/gate_delay.tcl
+source $::env(PSI_FLOW)/clock_fanout.tcl
 
 repair_timing_helper
 detailed_placement
