@@ -115,6 +115,109 @@ What the top provides
 * Routes of equal length and layers from the partition's pins to the pads of ``res_data[7:0]``, ``res_valid`` and ``res_clk``. The ten pads spread over a far longer stretch of the east edge than the ten pins, so the routes to the outer pads set the length of the rest.
 * The TopMetal2 straps across the partition and the core ring described under Supply.
 
+Hand-off views
+--------------
+
+``make handoff`` collects the views and reports of both levels into ``build/handoff`` from the databases that the whole sign-off runs of ``psi_core`` and ``psi_chip`` read. The run is named by ``HANDOFF_RUN`` (``r09`` unless set), and every input is taken from a make variable, so a flow variant or another sign-off folder can be handed off without a change to the scripts. Before anything is written, the final databases of both levels, the chip's GDS and the partition's views are compared with the checksums that each sign-off report recorded for its inputs. A file that sign-off did not read, or that has changed since, stops the hand-off, as does any missing input.
+
+The chip's GDS is ``6_final.gds`` of the chip's flow, which carries the seal ring and the fill and is the file that the chip's sign-off configuration names. The parasitics are those that sign-off extracted for each corner. The constraints are the mode files that each level's sign-off configuration lists, joined in its order. Each set first sets ``::clock_tree_built``, so that the clocks are propagated, as they must be on the routed database.
+
+=========  ====================  ===========  ===========
+corner     Liberty of the kit    parasitics   file suffix
+=========  ====================  ===========  ===========
+slow       ``slow_1p08V_125C``   maximum RC   ``_slow``
+typical    ``typ_1p20V_25C``     nominal RC   ``_typ``
+fast       ``fast_1p32V_m40C``   minimum RC   ``_fast``
+=========  ====================  ===========  ===========
+
+The kit characterises the SRAM macros at -55 C for the fast corner, so the fast partition is linked with their ``fast_1p32V_m55C`` views.
+
+Chip
+~~~~
+
+============================  ========================================================================
+file                          content
+============================  ========================================================================
+``psi_chip.gds``              layout of the whole die with the partition, pads, seal ring and fill
+``psi_chip.v``                netlist without supply pins, for timing
+``psi_chip_pg.v``             netlist with supply pins, for layout versus schematic and power-aware use
+``psi_chip_<corner>.spef``    parasitics of the top's wiring
+``psi_chip_<mode>.sdc``       constraints of ``func``, ``shift`` and ``mbist``
+``psi_chip.lef``              abstract of the die, with its pins on the bond pads
+``psi_chip_<corner>.lib``     timing model of the die's pins
+============================  ========================================================================
+
+``psi_chip.v`` instantiates the partition as the module ``psi_core``, whose netlist is the partition's own. The netlist leaves out fill, pad fillers and corner cells, which carry no function, and also the supply pads and the bond pads, which have no signal to time. It keeps the antenna diodes, because the extracted parasitics run through their pins. ``psi_chip_pg.v`` keeps the supply pads and the bond pads as well. The chip's constraints time the partition through its views (``psi_chip_views.sdc``), so they are read with the partition's abstract and timing models and not with its netlist. Timing across both netlists follows the flat timing (``make flat-timing``), which reads the partition's own clocks.
+
+The abstract and the timing models are written from the chip's final database, one OpenROAD session for each corner, with the corner's parasitics and the functional constraints (``write_abstract_lef`` and ``write_timing_model``). They serve a board or system that places the die as one block. They carry the functional arcs only, with ``test_mode`` and ``scan_en`` at 0, and include the delays of the pads, with load tables that reach beyond the 8 pF board load.
+
+Partition
+~~~~~~~~~
+
+============================  ========================================================================
+file                          content
+============================  ========================================================================
+``psi_core.lef``              abstract, as the chip's flow reads it (Views)
+``psi_core_<corner>.lib``     timing model with the result port's arcs (Views)
+``psi_core.v``                netlist without supply pins
+``psi_core_pg.v``             netlist with supply pins
+``psi_core_<corner>.spef``    parasitics
+``psi_core_<mode>.sdc``       constraints of ``func``, ``shift`` and ``mbist``
+============================  ========================================================================
+
+The partition's layout is part of the chip's GDS and is not handed off alone. Its netlists are written from the final database and leave out only the fill cells, so the antenna diodes that the flow's own ``6_final.v`` omits are present.
+
+Reports
+~~~~~~~
+
+============================  ===================================================================================
+file or folder                content
+============================  ===================================================================================
+``reports/timing``            sign-off's setup, hold and electrical reports of each level by mode and corner,
+                              the flat timing's reports and a table of the worst setup and hold slack
+                              (``summary.tsv``)
+``reports/ir``                static IR drop of both rails at both levels, and the current density of every
+                              supply segment against the kit's DC limits
+``reports/power``             idle against full-load power of the standard cells, and the workload's power at
+                              sign-off
+``reports/drc``               each DRC deck's markers by rule, with sign-off's verdict and count
+``reports/lvs``               sign-off's layout versus schematic result
+``reports/test``              the scan chains in shift order and Cobh-PSI production test
+``reports/pads``              Cobh-PSI pads, Cobh-PSI bond diagram and its drawing
+``reports/read_back.txt``     the result of reading back each view
+============================  ===================================================================================
+
+The current density is taken from a log of ``make current-density`` kept in ``build/current_density`` where one exists, and is otherwise computed by the same check on the sign-off runs' IR files. The reports are copied as the checks wrote them, and a failing figure among them is printed as a note and handed off unchanged. The DRC markers are listed as each deck wrote them, while sign-off counts only those outside the black boxes that its notes name.
+
+Read-back
+~~~~~~~~~
+
+Every view is read back once, and the hand-off fails on any warning or error that is not accepted below, or on a session that ends early.
+
+============================  ==================================================================================
+view                          read back with
+============================  ==================================================================================
+LEF                           ``read_lef`` in OpenROAD after the kit's technology LEF
+Liberty                       ``read_liberty`` in OpenSTA, one session a file
+GDS                           KLayout, one top cell ``psi_chip`` that holds the seal ring, the fill and
+                              ``psi_core``
+netlist without supply pins   linked in OpenSTA to the cell and SRAM Liberty (``psi_core``), or in OpenROAD to
+                              the cell, pad and partition views (``psi_chip``)
+netlist with supply pins      linked in OpenROAD to the LEF views alone, since the cell Liberty has no supply
+                              pins
+constraints                   ``read_sdc`` of each mode on the linked netlist, one session a mode
+parasitics                    ``read_spef`` of each corner on the linked netlist, one session a corner
+============================  ==================================================================================
+
+Three kinds of warning are accepted. OpenSTA warns at each timing group whose related pin is an output, and the result port's arcs are timed against ``res_clk`` where it leaves the block, so that warning is accepted only where the related pin is ``res_clk``. The kit's bond pad has no timing view. A netlist with supply pins that is linked to the LEF views alone finds no Liberty cell for any master.
+
+A driver without parasitics is accepted only where no wire is drawn. These are the open outputs of ``psi_core`` (657, all of them outputs of the clock tree's dummy loads) and the chip ports whose bond pads lie on their pad cells' pins (50 in ``psi_chip``). A driver with loads and no parasitics fails the hand-off.
+
+Manifest
+~~~~~~~~
+
+``MANIFEST.tsv`` lists every file of the hand-off with its size in bytes, its SHA-256 checksum, the run name, the commit of the checkout and whether the checkout had changes or untracked files. It is written last, and only when every step and every read-back has passed, so a folder without it is not a hand-off. ``make handoff`` prints ``FIGURE handoff_files`` with the number of files, and the read-back result of each view.
+
 Open items
 ----------
 

@@ -19,6 +19,7 @@ r06a   5            detailed routing                                            
 r06    5            GDS, whole sign-off     met        0.00       met        0         0      1,567,240 (55.1%)
 r07    5            GDS, whole sign-off     +0.358     0.00       +0.035     0         0      1,574,070 (55.4%)
 r08    5            GDS, whole sign-off     +0.359     0.00       +0.036     0         0      1,573,343 (55.3%)
+r09    5            GDS, whole sign-off     -0.135     -0.14      +0.063     0         0      1,522,522 (53.6%)
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
@@ -31,3 +32,4 @@ Records:
 * r06_outline_freeze.rst: the frozen outline at 52%, the memories clocked early and the hold ECO after routing.
 * r07_clean_route.rst: the ECO without in-session extraction, with capacitance and antenna repair, and the chip around the partition.
 * r08_test_clock.rst: the result domain's test clock taken off its delay chain by ECO, the partition's views with result-port arcs, the chip's fill on the drawing grid, and both levels signed off.
+* r09_idle_power.rst: clock gates on the event-driven registers, a tree of smaller buffers with its delay chains behind the gates, idle power from 25.49% to 5.21%, and the first clean ``make signoff``, whose partition missed setup on one path and the fanout limit on one clock buffer.

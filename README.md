@@ -2,40 +2,44 @@
 
 Cobh-PSI is the phase-shift interferometric defect detector of an EUV mask-blank flatness inspector, built as a full chip in IHP SG13G2. It takes four-step interferogram pixels at 100 MHz, extracts wrapped phase and modulation by CORDIC, scores each pixel, unwraps the phase into an 18-bit height, removes each line's tilt, runs a separable 5-by-5 matched filter and sends local peaks above a threshold as 48-bit defect records. The core runs at 115 MHz at the slow corner (1.08 V, 125 C) with one pixel per core cycle, seven SRAMs and a 64-pad ring. The partition `psi_core` holds all logic, and the chip `psi_chip` holds the pads around it.
 
-![psi_chip, run r08: the 64 pads and the seal ring around the partition, whose seven SRAMs line its north, south and east edges](doc/images/psi_chip.png)
+![psi_chip, run r09: the 64 pads and the seal ring around the partition, whose seven SRAMs line its north, south and east edges](doc/images/psi_chip.png)
 
-The RTL is frozen and the partition's outline is fixed at 52% utilization (1686.24 by 1685.88 um, die 2,490 um square). Both levels have been built to a sealed and filled GDS and run through the whole of `signoff` (run r08), and both are signed off: `SIGNOFF PASS` for `psi_core` and for `psi_chip`. Setup and hold are met in every mode at every corner at both levels and in the flat timing over both. The idle power misses its target of 15% at 25.5%, which is a project check, not a `signoff` item; it stands in `signoff/pending` with its figure.
+The RTL is frozen but for the clock gates that the idle-power target called for (run r09), and the partition's outline is fixed at 52% utilization (1686.24 by 1685.88 um, die 2,490 um square). Run r09 is the first build of the whole design by one `make signoff` from a fresh clone (commit d4dfa85), with no stage patched by hand. Its partition ends `SIGNOFF FAIL` on two items: one register path misses setup by 0.135 ns at the slow corner, and one clock buffer drives 16 others against the fanout limit of 8. Both have a fix in the flow since (commit 3248206): on r09's routed database the new setup step of the routing stage's ECO made `signoff --only slack` pass (setup +0.101 ns, hold +0.063 ns), and the new clock-net split left no net above 8 loads after the clock tree. The flat timing over both levels also misses two targets that r08 met: core clock insertion delay 3.613 ns (at most 3.5) and skew 0.645 ns (at most 0.6) at the slow corner, from the tree of smaller buffers. A clean `make signoff` with the fixes has not been run, so **the design is not signed off at this commit**. Idle power is now 5.21% of full load, within the 15% target. Run r08 (before the clock gates) signed off both levels.
 
 ## Targets
 
-Figures are from run r08 unless the run column says otherwise. Flat timing is `make flat-timing` over the routed netlists and parasitics of both levels.
+Figures are from run r09 unless the run column says otherwise. Flat timing is `make flat-timing` over the routed netlists and parasitics of both levels.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, every mode | 8.695 ns at the slow corner, slack >= 0, 0.3 ns setup and 50 ps hold uncertainty | met in `func`, `shift` and `mbist` at the slow, typical and fast corners (`signoff` slack, both levels; partition setup +0.359 ns, hold +0.036 ns); flat setup +0.585 ns slow, +0.838 ns fast, flat hold +0.084 ns slow, +0.051 ns fast | r08 |
-| core clock insertion delay | at most 3.5 ns from the pad | 3.081 ns slow, 1.401 ns fast (flat) | r08 |
-| core clock skew | at most 0.6 ns | 0.445 ns slow, 0.213 ns fast over the flip-flops of both levels (flat; the SRAMs are clocked 0.3 to 0.45 ns early on purpose) | r08 |
-| pixel port | 100 MHz, data valid 5.0 ns before to 1.5 ns after `pix_clk` | met in flat timing and at the chip's pixel pads | r08 |
-| result port | outputs within 1.5 ns of the falling `res_clk` edge into 8 pF, ready settles 8.0 ns after the rising edge | window met by 0.585 ns slow and 0.838 ns fast, `res_ready` met (flat); `signoff` at the chip through the partition's views with their result-port arcs: output setup +0.858 ns slow, +0.949 ns fast, output hold at least +0.733 ns, `res_ready` setup +1.22 ns | r08 |
-| SRAM paths | only buffers between macro pins and flip-flops, at least 0.5 ns of setup slack | only buffers and delay cells; least read slack 1.63 ns (`u_pm1`), write slack at least 5.07 ns | r08 |
-| memory test | at-speed March C- over all seven SRAMs, timed at both corners, passing on the routed netlist | `mbist` mode met at every corner; the `mbist` and `mbist_fault` runs pass on the routed netlist in `signoff`'s gate-level simulation | r08 |
-| scan | 8 chains within 5% of each other | 669 and 670 flip-flops (spread 0.15%); a flush through all eight passes on the routed netlist; port skew in `shift` 0.24 ns (limit 1.2) | r08 |
+| core clock, every mode | 8.695 ns at the slow corner, slack >= 0, 0.3 ns setup and 50 ps hold uncertainty | partition: one path misses, setup -0.135 ns in `func` and `mbist` at the slow corner (`u_tx.ready_sample` to `u_tx.offer_byte[2]`), hold +0.063 ns, fast-corner setup +1.306 ns; the same database with the routing stage's new setup step: setup +0.101 ns, hold +0.063 ns (`signoff --only slack`). Chip: setup +0.792 ns, hold +0.228 ns. Flat: setup +0.140 ns slow, +0.864 ns fast, hold +0.114 ns slow, +0.064 ns fast (miss in the partition) | r09 |
+| core clock insertion delay | at most 3.5 ns from the pad | 3.613 ns slow, 1.558 ns fast (flat) (miss) | r09 |
+| core clock skew | at most 0.6 ns | 0.645 ns slow, 0.266 ns fast over the flip-flops of both levels (flat) (miss) | r09 |
+| clock-pin slew | at most 150 ps at the typical corner | 74.6 ps worst over the partition's clock pins (`signoff` clocks) | r09 |
+| pixel port | 100 MHz, data valid 5.0 ns before to 1.5 ns after `pix_clk` | met in flat timing and at the chip's pixel pads | r09 |
+| result port | outputs within 1.5 ns of the falling `res_clk` edge into 8 pF, ready settles 8.0 ns after the rising edge | window met by 0.644 ns slow and 0.864 ns fast (flat); met at the chip in `signoff` through the partition's views | r09 |
+| SRAM paths | only buffers between macro pins and flip-flops, at least 0.5 ns of setup slack | only buffers and delay cells; least read slack 1.636 ns (`u_pm0`), write slack at least 5.78 ns | r09 |
+| memory test | at-speed March C- over all seven SRAMs, timed at both corners, passing on the routed netlist | `mbist` mode met at the fast corner and missed by the one path above at the slow corner; the `mbist` and `mbist_fault` runs pass on the routed netlist in `signoff`'s gate-level simulation (no delays); the timed run with SDF is being written and has not passed as a project check yet | r09 |
+| scan | 8 chains within 5% of each other | 669 and 670 flip-flops (spread 0.15%); a flush through all eight passes on the routed netlist; port skew in `shift` 0.90 ns (limit 1.2) | r09 |
 | throughput | one pixel per core cycle (goal 995 per 1,000) | 999 pixels per 1,000 cycles, 0 dropped | bench `stress` |
 | record latency | four line periods plus 64 core cycles | 2.62 core cycles of margin on the tightest record | bench `workload` |
-| idle power | at most 15% of full load | 25.49% (17.46 mW idle, 68.50 mW under load, typical corner) (miss) | r08 |
-| static IR drop | 2.0% in the partition, 1.0% at the top, within the DC current limits | partition 0.065% (fed at its TopMetal1 pins), chip 0.26% (3.1 mV from the pads, with the partition's 59.4 mW, 65.5 mW in all); the worst supply segment at 16.9% of its DC limit in the partition and 49.9% in the chip | r08 |
-| size | about 31,000 cells | 38,245 logic cells at `FILTER_TAPS` = 5 | r01, r03 |
-| utilization | 52%, square within 10% | 52.0% after placement on 1686.24 by 1685.88 um, 55.3% after routing | r08 |
-| coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 99.7% lines, 98.4% branches, 26 of 30 and 19 of 20 (`signoff` coverage and mutants) | r08, CI |
+| idle power | at most 15% of full load | 5.21% (2.245 mW idle, 43.081 mW under load, standard cells at the typical corner, routed partition) | r09 |
+| static IR drop | 2.0% in the partition, 1.0% at the top, within the DC current limits | partition 0.045% (0.54 mV), chip 0.156% (1.87 mV, 41.9 mW in all); current density in the check below | r09 |
+| size | about 31,000 cells | 37,714 logic cells at `FILTER_TAPS` = 5, 48,223 synthesized (Cobh-PSI plan, Size, splits them by unit) | r09 |
+| utilization | 52%, square within 10% | 51.9% after placement on 1686.24 by 1685.88 um, 53.6% after routing | r09 |
+| die area | partition at most 2,842,800 um2, chip at most 6,200,101 um2 | 2,842,798 um2 and 6,200,100 um2 (`signoff` goals) | r09 |
+| coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | r09's whole run (bench of d4dfa85): 99.7% lines, 97.5% branches, 27 of 30 and 19 of 20. Bench of this commit: seed 1 28 and 18, seed 2 26 and 17, seed 3 25 and 20 (seed 3 below the bar, see runs/r09_idle_power.rst) | r09, CI |
 
 ## Sign-off state
 
-`signoff run signoff/psi_core.toml` and `signoff run signoff/psi_chip.toml` were run whole on the databases of r08, the partition first, since the chip's LVS, power and `levels` check take the partition's own run.
+Run r09 is `make signoff` from a fresh clone of commit d4dfa85 into an empty build folder, with no stage patched by hand (`NUM_CORES=8`, `SIGNOFF_CORES=6`): partition to GDS in 39 minutes, views in 4, chip in 5, `signoff` of the partition in 115 and of the chip in 29, then the project checks. The wall time of each step is in runs/r09_idle_power.rst.
 
-* `psi_core`: SIGNOFF PASS, 28 checks passed and 6 not applicable (90 minutes on 6 threads, 83 of them in the kit's DRC deck with its extra rules). The run used the bench as it stood before the `same_edge_result` assertion was added; `--only bench,gatesim` with it then passed 15 of 15 and 22 of 22.
-* `psi_chip`: SIGNOFF PASS, 30 checks passed and 4 not applicable (35 minutes on 6 threads, 22 of them in the kit's DRC deck with its extra rules). The kit's deck leaves 717 markers where its bond pads meet their I/O cells, which `signoff` notes and does not count.
+* `psi_core`: SIGNOFF FAIL, 26 checks passed, two failed and six not applicable. Slack fails on one path (-0.135 ns at the slow corner in `func` and `mbist`), and electrical on one clock buffer that drives 16 others (`clkbuf_0_u_tx.reply_clk`, limit 8). Commit 3248206 adds a setup step to the routing stage's ECO and a clock-net split after the tree. On r09's routed database the setup step made slack pass (60 of 60 items), and the split left no clock net above 8 loads on a clock-tree trial. Neither has been through a clean build and a whole run.
+* `psi_chip`: SIGNOFF FAIL on `levels` alone, because the partition's run failed. The other 28 checks passed, DRC and LVS included.
+* Project checks: reset-x, scan-shift, sram-check, utilization and idle-power pass; flat-timing fails on insertion delay (3.613 ns, limit 3.5), skew (0.645 ns, limit 0.6) and 36 registers that it finds without a clock in `mbist`. Those are the registers of `u_frame.u_cg_line`, whose enable the memory test's case analysis holds at 0, so the check's rule does not yet allow for a gate that the mode keeps closed. The newer checks `clock-gates` and `mbist-timed` were not in r09's commit.
+* The locked limits are not applicable in a clone that stands alone, since `signoff` compares them only beside the project's own checkout. There, `signoff run --only lock` passes at this commit.
 
-The chip's run holds the signed-off partition as a black box for LVS and DRC, as it holds the kit's pad cells. The result port is timed through the partition's views, whose result-port arcs are measured on the partition's database for each corner (Cobh-PSI integration notes, Views); the flat timing over both levels times the same port from the partition's own clocks and agrees within the margins above.
+The tree of smaller buffers made the core clock 0.53 ns later than r08's and its skew 0.20 ns larger. Insertion delay and skew are the targets that the next run must bring back first. The chain of delay buffers in front of the free-running tree is their main cause.
 
 ## Building and testing
 
