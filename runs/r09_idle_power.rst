@@ -79,7 +79,7 @@ Everything else passed: hold +0.063 ns (``shift``, fast corner), fast-corner set
 
 ``signoff run signoff/psi_chip.toml -j 6 --record`` ended ``SIGNOFF FAIL`` on ``levels`` alone (``build/signoff/psi_core/report.json says FAIL``), with the other 28 checks passed and five not applicable, in 29 minutes: output setup +0.792 ns and hold +0.228 ns at the slow corner, DRC and LVS clean, static drop 0.156% (1.87 mV) at 41.9 mW with the partition's power, die area 6,200,100 um2 against at most 6,200,101.
 
-The project checks after the two runs gave: reset-x 0 of 110 control outputs unknown, scan chains of 669 and 670 flip-flops (spread 0.15%) with a clean flush, SRAM paths with at least 1.636 ns of read slack, utilization 51.9% after placement, and idle power and current density as given below. Flat timing failed::
+The project checks after the two runs gave: reset-x 0 of 110 control outputs unknown, scan chains of 669 and 670 flip-flops (spread 0.15%) with a clean flush, SRAM paths with at least 1.636 ns of read slack, utilization 51.9% after placement, idle power 5.21% and current density at most 12.3% of the DC limit in the partition and 30.0% in the chip. ``make signoff`` ended with exit status 2 after 12,141 s (3 h 22 min). Flat timing failed::
 
   flat timing at the slow corner FAILED: core_clk insertion delay above 3.5 ns, core_clk skew above 0.6 ns, 36 registers without a clock in mbist
   FIGURE core_clk_insertion_ns_slow 3.613

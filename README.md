@@ -24,7 +24,7 @@ Figures are from run r09 unless the run column says otherwise. Flat timing is `m
 | throughput | one pixel per core cycle (goal 995 per 1,000) | 999 pixels per 1,000 cycles, 0 dropped | bench `stress` |
 | record latency | four line periods plus 64 core cycles | 2.62 core cycles of margin on the tightest record | bench `workload` |
 | idle power | at most 15% of full load | 5.21% (2.245 mW idle, 43.081 mW under load, standard cells at the typical corner, routed partition) | r09 |
-| static IR drop | 2.0% in the partition, 1.0% at the top, within the DC current limits | partition 0.045% (0.54 mV), chip 0.156% (1.87 mV, 41.9 mW in all); current density in the check below | r09 |
+| static IR drop | 2.0% in the partition, 1.0% at the top, within the DC current limits | partition 0.045% (0.54 mV), chip 0.156% (1.87 mV, 41.9 mW in all); the worst supply segment at 12.3% of its DC limit in the partition and 30.0% in the chip | r09 |
 | size | about 31,000 cells | 37,714 logic cells at `FILTER_TAPS` = 5, 48,223 synthesized (Cobh-PSI plan, Size, splits them by unit) | r09 |
 | utilization | 52%, square within 10% | 51.9% after placement on 1686.24 by 1685.88 um, 53.6% after routing | r09 |
 | die area | partition at most 2,842,800 um2, chip at most 6,200,101 um2 | 2,842,798 um2 and 6,200,100 um2 (`signoff` goals) | r09 |
@@ -36,7 +36,7 @@ Run r09 is `make signoff` from a fresh clone of commit d4dfa85 into an empty bui
 
 * `psi_core`: SIGNOFF FAIL, 26 checks passed, two failed and six not applicable. Slack fails on one path (-0.135 ns at the slow corner in `func` and `mbist`), and electrical on one clock buffer that drives 16 others (`clkbuf_0_u_tx.reply_clk`, limit 8). Commit 3248206 adds a setup step to the routing stage's ECO and a clock-net split after the tree. On r09's routed database the setup step made slack pass (60 of 60 items), and the split left no clock net above 8 loads on a clock-tree trial. Neither has been through a clean build and a whole run.
 * `psi_chip`: SIGNOFF FAIL on `levels` alone, because the partition's run failed. The other 28 checks passed, DRC and LVS included.
-* Project checks: reset-x, scan-shift, sram-check, utilization and idle-power pass; flat-timing fails on insertion delay (3.613 ns, limit 3.5), skew (0.645 ns, limit 0.6) and 36 registers that it finds without a clock in `mbist`. Those are the registers of `u_frame.u_cg_line`, whose enable the memory test's case analysis holds at 0, so the check's rule does not yet allow for a gate that the mode keeps closed. The newer checks `clock-gates` and `mbist-timed` were not in r09's commit.
+* Project checks: reset-x, scan-shift, sram-check, utilization, idle-power and current-density pass; flat-timing fails on insertion delay (3.613 ns, limit 3.5), skew (0.645 ns, limit 0.6) and 36 registers that it finds without a clock in `mbist`. Those are the registers of `u_frame.u_cg_line`, whose enable the memory test's case analysis holds at 0, so the check's rule does not yet allow for a gate that the mode keeps closed. The newer checks `clock-gates` and `mbist-timed` were not in r09's commit.
 * The locked limits are not applicable in a clone that stands alone, since `signoff` compares them only beside the project's own checkout. There, `signoff run --only lock` passes at this commit.
 
 The tree of smaller buffers made the core clock 0.53 ns later than r08's and its skew 0.20 ns larger. Insertion delay and skew are the targets that the next run must bring back first. The chain of delay buffers in front of the free-running tree is their main cause.
@@ -53,17 +53,19 @@ The test command is `make ci`, which `.ci/run` runs. It checks the reference mod
 
 These checks are the project's own and stand beside `signoff`. Each was seen to fail once on a bad input.
 
-| check | make target | what it holds | r08 | bad input that made it fail |
+| check | make target | what it holds | r09 | bad input that made it fail |
 |---|---|---|---|---|
 | `model/test_model.py` | `model` | the model against 34 hand-computed cases | pass | a copy of the model with a CORDIC sign and the spacing compare changed |
 | `model/gen_cases.py --check` | `cases-check` | `tests/cases` equal what the model generates | pass | one changed byte, and an extra file |
 | `scripts/check_reset_x.sh` | `reset-x` | no control output or SRAM control pin is X or Z after reset, in Icarus from a four-state start | 0 of 110 unknown | RTL copies without the reset of an SRAM write enable, and of `res_valid` |
 | `flow/check_floorplan.tcl` | `floorplan-check`, `utilization` | utilization, outline, macro edges, orientation, spacing and keep-outs, pin sides, routing layers, scan chains | pass | `u_hl2` turned and moved, a top layer of TopMetal1 |
 | `flow/check_scan_chains.tcl`, `scripts/scan_shift.sh` | `scan-shift` | eight complete chains within 5%, and a flush through all of them on the routed netlist | pass, 0 errors | two scan inputs swapped, a cut chain, an open scan input |
-| `flow/check_sram_paths.tcl` | `sram-structure`, `sram-check` | only buffers at the functional SRAM pins, and 0.5 ns of setup slack | 1.63 ns | an extra inverter on `A_DOUT[0]` of `u_pm0` |
-| `flow/flat_timing.tcl` | `flat-timing` | every mode at the slow and fast corners over both levels, insertion delay, skew and the result window at the pins | pass | a missing SPEF, a SPEF of the wrong level, a tighter skew limit |
-| `scripts/idle_power.sh` | `idle-power` | idle standard-cell power against full load from the workload's windows | 25.49% (miss) | swapped windows, a wrong scope |
-| `flow/check_current_density.py` | `current-density` | every supply segment against the technology LEF's DC limits, from `signoff`'s IR files | 16.9% (partition), 49.9% (chip) | LEF limits at a tenth, an unparsable line, a via row moved away, a TopVia2 limit at a tenth |
+| `flow/check_sram_paths.tcl` | `sram-structure`, `sram-check` | only buffers at the functional SRAM pins, and 0.5 ns of setup slack | 1.636 ns | an extra inverter on `A_DOUT[0]` of `u_pm0` |
+| `flow/flat_timing.tcl` | `flat-timing` | every mode at the slow and fast corners over both levels, insertion delay, skew and the result window at the pins | fail: insertion 3.613 ns, skew 0.645 ns, 36 gated-off registers in `mbist` | a missing SPEF, a SPEF of the wrong level, a tighter skew limit |
+| `scripts/idle_power.sh` | `idle-power` | idle standard-cell power against full load from the workload's windows, on the final or (`PSI_POWER_STAGE=4_cts`) the clock-tree database | 5.21% | swapped windows, a wrong scope |
+| `flow/check_clock_gates.tcl` | `clock-gates` | each clock gate's subtree and sinks, no buffer shared with free-running sinks, root gates near the root, idle and load power by gate | not in r09; pass on the clock-tree trial idle3 | a gated flip-flop moved onto a free-running net, the reverse, a missing window |
+| `scripts/handoff.sh` | `handoff` | every hand-off view collected from the signed-off databases, checked against what sign-off read, and read back | not in r09; pass on r08, 155 files | a missing SPEF, a broken Liberty, an SDC naming a missing port, a SPEF with one net removed |
+| `flow/check_current_density.py` | `current-density` | every supply segment against the technology LEF's DC limits, from `signoff`'s IR files | 12.3% (partition), 30.0% (chip) | LEF limits at a tenth, an unparsable line, a via row moved away, a TopVia2 limit at a tenth |
 | `flow/psi_chip/check_result_routes.py` | `psi_chip-check-routes` | the result port's routes match in length and delay | 4.2 um, 2.7 ps | the router's own unmatched routes |
 | `flow/psi_chip/pad_list.tcl` | `pads-doc` | `doc/pads.rst` agrees with the floorplan database | pass | a wrong cell, a duplicate position, a wrong net |
 
