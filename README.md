@@ -47,7 +47,7 @@ The project needs the installed `signoff` command (the sign-off of every level; 
 
 The test command is `make ci`, which `.ci/run` runs. It checks the reference model and that `tests/cases` equal what `model/gen_cases.py` generates, runs `signoff` for lock, design and bench at both levels and for coverage and mutants on `psi_core`, runs the four-state reset simulation, takes `psi_core` through global placement, holds the placed design to the floorplan and scan targets and the SRAM paths to their structure, and runs `signoff --early` on both levels. It took 7 minutes from a clean clone on a 15-core machine.
 
-`make signoff` builds everything from a clean checkout and judges it: the partition to GDS (`make final`, about 35 minutes on 8 threads, with the hold ECO and the result domain's test clock ECO after detailed routing), its views with their result-port arcs (`make views`), the chip to its sealed and filled GDS (`make chip`, about 10 minutes), `signoff` on both levels, and then the project's checks below. Each step runs even where one before it failed, and the target fails if any did. `make pads-doc` and `make images` write the pad list, the bond diagram and the layout pictures in `doc/`. Build results go to `build/`, which may be a link to a cache folder. A flow variant is built again from scratch when the content of its inputs changes (`scripts/keep_build.sh`).
+`make signoff` builds everything from a clean checkout and judges it: the partition to GDS (`make final`, 39 minutes on 8 threads in r09, with the hold and setup ECO and the result domain's test clock ECO after detailed routing), its views with their result-port arcs (`make views`), the chip to its sealed and filled GDS (`make chip`, 5 minutes), `signoff` on both levels with `--record` (115 and 29 minutes on 6 threads), and then the project's checks below. In all it took 3 hours 22 minutes in r09. Each step runs even where one before it failed, and the target fails if any did. `make pads-doc` and `make images` write the pad list, the bond diagram and the layout pictures in `doc/`. Build results go to `build/`, which may be a link to a cache folder. A flow variant is built again from scratch when the content of its inputs changes (`scripts/keep_build.sh`).
 
 ## Project checks
 
