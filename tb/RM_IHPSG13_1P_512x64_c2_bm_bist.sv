@@ -42,4 +42,33 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     .A_BIST_BM(A_BIST_BM)
   );
 
+  // macro timing, annotated from the kit's Liberty
+  // The Liberty times A_DOUT from A_CLK alone, which the wrappers tie to A_BIST_CLK.
+  // The check conditions carry the names of its sdf_cond, so that an SDF reader can match them.
+  wire  A_RW_ACCESS = A_MEN && (A_WEN || A_REN);
+  wire  A_W_ACCESS = A_MEN && A_WEN;
+  wire  A_BIST_RW_ACCESS = A_BIST_MEN && (A_BIST_WEN || A_BIST_REN);
+  wire  A_BIST_W_ACCESS = A_BIST_MEN && A_BIST_WEN;
+  logic notifier;
+
+  specify
+    (posedge A_CLK *> (A_DOUT : A_DIN)) = (0.0, 0.0);
+
+    $setuphold (posedge A_CLK, A_MEN, 0.0, 0.0, notifier);
+    $setuphold (posedge A_CLK &&& A_MEN, A_WEN &&& A_MEN, 0.0, 0.0, notifier);
+    $setuphold (posedge A_CLK &&& A_MEN, A_REN &&& A_MEN, 0.0, 0.0, notifier);
+    $setuphold (posedge A_CLK &&& A_RW_ACCESS, A_ADDR &&& A_RW_ACCESS, 0.0, 0.0, notifier);
+    $setuphold (posedge A_CLK &&& A_RW_ACCESS, A_BM &&& A_RW_ACCESS, 0.0, 0.0, notifier);
+    $setuphold (posedge A_CLK &&& A_W_ACCESS, A_DIN &&& A_W_ACCESS, 0.0, 0.0, notifier);
+    $width (posedge A_CLK, 0.0, 0, notifier);
+
+    $setuphold (posedge A_BIST_CLK, A_BIST_MEN, 0.0, 0.0, notifier);
+    $setuphold (posedge A_BIST_CLK &&& A_BIST_MEN, A_BIST_WEN &&& A_BIST_MEN, 0.0, 0.0, notifier);
+    $setuphold (posedge A_BIST_CLK &&& A_BIST_MEN, A_BIST_REN &&& A_BIST_MEN, 0.0, 0.0, notifier);
+    $setuphold (posedge A_BIST_CLK &&& A_BIST_RW_ACCESS, A_BIST_ADDR &&& A_BIST_RW_ACCESS, 0.0, 0.0, notifier);
+    $setuphold (posedge A_BIST_CLK &&& A_BIST_RW_ACCESS, A_BIST_BM &&& A_BIST_RW_ACCESS, 0.0, 0.0, notifier);
+    $setuphold (posedge A_BIST_CLK &&& A_BIST_W_ACCESS, A_BIST_DIN &&& A_BIST_W_ACCESS, 0.0, 0.0, notifier);
+    $width (posedge A_BIST_CLK, 0.0, 0, notifier);
+  endspecify
+
 endmodule
