@@ -77,8 +77,12 @@ export PSI_SCAN_CHAINS = 8
 # clock tree
 # the kit's fanout limit of 8 binds the tree too, at the leaves and along the root
 export CTS_CLUSTER_SIZE = 8
-# 200 um took 0.25 ns off the insertion delay but left one root buffer driving 32 (run r06)
-export CTS_BUF_DISTANCE = 100
+# 200 um took 0.25 ns off the insertion delay but left one root buffer driving 32 (run r06); clock_fanout.tcl
+# now splits such a net, and at 200 um the tree of r10's placement came out 0.21 ns earlier than at 100 um
+export CTS_BUF_DISTANCE = 200
+# latest flip-flops within this window of the latest after the tree (clock_balance.tcl)
+export PSI_CLOCK_WINDOW = 0.3
+export PSI_CLOCK_SLOW_STAGE = 0.3
 # a leaf drives at most 8 flip-flops over a short span, so 16-drive buffers only cost clock power (run r08)
 # the tree builder also makes its delay buffers of the root buffer's cell, so the root is a 4-drive buffer too
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \

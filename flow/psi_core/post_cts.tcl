@@ -5,6 +5,7 @@ estimate_parasitics -placement
 source $::env(PSI_FLOW)/macro_clock.tcl
 source $::env(PSI_FLOW)/gate_delay.tcl
 source $::env(PSI_FLOW)/clock_fanout.tcl
+source $::env(PSI_FLOW)/clock_balance.tcl
 
 repair_timing_helper
 detailed_placement
