@@ -29,6 +29,46 @@ proc require_spef {path design} {
   return $path
 }
 
+# the leaf pin that drives a pin's net
+proc net_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {![get_property $driver is_hierarchical]} {
+      return $driver
+    }
+  }
+  return ""
+}
+
+# whether a clock pin is fed, through buffers alone, by a clock gate whose GATE and SCE are held at 0
+proc held_closed {pin} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $pin]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {[string match sg13g2_slgcp_* $ref]} {
+      foreach input {GATE SCE} {
+        set gate_pin [get_pins -quiet [get_full_name $cell]/$input]
+        if {$gate_pin eq "" || [sta::pin_sim_logic_value $gate_pin] ne "0"} {
+          return 0
+        }
+      }
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} $ref]} {
+      return 0
+    }
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return 0
+}
+
 # corner
 set corner [setting PSI_FLAT_CORNER ""]
 set corner_libs {
@@ -96,15 +136,31 @@ foreach mode [dict keys $mode_constraints] {
   foreach sdc [dict get $mode_constraints $mode] {
     read_sdc $root/flow/$sdc
   }
+  # constraints added to every mode, for the check's own bad-input runs
+  foreach sdc [setting PSI_FLAT_EXTRA_SDC ""] {
+    puts "Warning: extra constraints $sdc read in $mode"
+    read_sdc [require $sdc]
+  }
   report_clock_properties
 
-  # every register clocked, every generated clock traced to its master
+  # every register clocked, every generated clock traced to its master; a register behind a clock
+  # gate that the mode's case analysis holds closed (enable and test enable both at 0) has no clock
+  # on purpose, and is counted apart
   set unclocked 0
+  set gated_off 0
   foreach pin [all_registers -clock_pins] {
     if {[llength [get_property $pin clocks]] == 0} {
-      incr unclocked
+      if {[held_closed $pin]} {
+        incr gated_off
+      } else {
+        incr unclocked
+        if {$unclocked <= 10} {
+          puts "no clock at [get_full_name $pin] in $mode"
+        }
+      }
     }
   }
+  puts [format "FIGURE flat_%s_%s_gated_off_registers %d" $mode $corner $gated_off]
   if {$unclocked > 0} {
     lappend misses "$unclocked registers without a clock in $mode"
   }
