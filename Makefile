@@ -10,7 +10,7 @@ SRAM_CHECK_STAGE ?= 4_cts
 CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl flow/psi_core/*.mk flow/psi_core/constraints/*.sdc))
 
 .PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
-  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff handoff clock-gates clean
+  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff handoff clock-gates mbist-timed clean
 
 # reference model and its cases
 model:
@@ -177,14 +177,26 @@ PROJECT_CHECKS = reset-x scan-shift sram-check utilization flat-timing idle-powe
 # each whole run adds its row to runs/signoff.csv; the chip's run reads the partition's report, so they run in turn
 SIGNOFF_RECORD ?= --record
 
+# The timed memory test takes about an hour on four threads, so it runs beside the sign-off runs, on the
+# flow's parasitics of both levels (those of the flat timing), since sign-off empties its folder as it starts.
+MBIST_TIMED_LOG = build/mbist_timed/mbist_timed.log
+
 signoff: chip
 	status=0; \
+	mkdir -p $(dir $(MBIST_TIMED_LOG)); \
+	( PSI_MBIST_TIMED_PARASITICS=flow $(MAKE) mbist-timed > $(MBIST_TIMED_LOG) 2>&1 ) & timed=$$!; \
 	signoff run signoff/psi_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	signoff run signoff/psi_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check || { echo "project check $$check failed"; status=1; }; \
 	done; \
+	wait $$timed || { echo "project check mbist-timed failed"; status=1; }; \
+	grep -E '^(FAIL|FIGURE|mbist_timed|timing checks)' $(MBIST_TIMED_LOG) || { echo "project check mbist-timed printed no verdict"; status=1; }; \
 	exit $$status
+
+# the memory test runs at both corners on the routed netlists of both levels, with SDF annotated
+mbist-timed:
+	scripts/mbist_timed.sh
 
 # hand-off views and reports of both levels, from the signed-off databases and the whole sign-off runs
 HANDOFF_RUN ?= r09

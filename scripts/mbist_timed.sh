@@ -2,7 +2,9 @@
 # usage: mbist_timed.sh [CORNER...]   (slow and fast when none is given)
 # PSI_MBIST_TIMED_PERIOD_NS sets the core clock period, PSI_MBIST_TIMED_SDF_<CORNER> takes a
 # written SDF in place of the one of that corner, PSI_MBIST_TIMED_LIMIT_S is each run's time limit,
-# PSI_MBIST_TIMED_WORK the work folder.
+# PSI_MBIST_TIMED_WORK the work folder, PSI_MBIST_TIMED_THREADS the runs at once (4), and
+# PSI_MBIST_TIMED_PARASITICS=flow takes the flow's parasitics of both levels (those of the flat timing)
+# even where sign-off's own of the corner are there.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 core_results=$root/build/psi_core/results/ihp-sg13g2/psi_core/base
@@ -11,7 +13,8 @@ signoff=$root/build/signoff
 work=${PSI_MBIST_TIMED_WORK:-$root/build/mbist_timed}
 period=${PSI_MBIST_TIMED_PERIOD_NS:-8.695}
 limit=${PSI_MBIST_TIMED_LIMIT_S:-14400}
-threads=3
+threads=${PSI_MBIST_TIMED_THREADS:-4}
+parasitics_source=${PSI_MBIST_TIMED_PARASITICS:-signoff}
 corners=("$@")
 [ ${#corners[@]} -gt 0 ] || corners=(slow fast)
 : "${PDK_ROOT:=/opt/pdk}" "${FLOW_HOME:=/opt/orfs/flow}"
@@ -54,7 +57,8 @@ tclsh "$root/flow/sdf/power_up.tcl" "$work/netlist/psi_core_icarus.v" psi_chip_t
 # sign-off's parasitics of each corner when they are there, else the flow's
 parasitics() {
     local level=$1 corner=$2 results=$3 file
-    file=$(ls "$signoff/$level/parasitics/${corner}_"*.spef 2>/dev/null | head -n 1 || true)
+    file=
+    [ "$parasitics_source" = flow ] || file=$(ls "$signoff/$level/parasitics/${corner}_"*.spef 2>/dev/null | head -n 1 || true)
     if [ -n "$file" ] && [ "$file" -nt "$results/6_final.odb" ]; then
         echo "$file"
     else
