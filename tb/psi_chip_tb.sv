@@ -120,6 +120,24 @@ module psi_chip_tb;
   int          refused_reads;
   bit          bench_phase;
   logic [47:0] bench_replies [$];
+
+  // fields of a queued record; Icarus, which runs the timed memory test, takes no part-select of a
+  // queue's element
+  function automatic logic [15:0] field_15_0(input logic [47:0] value);
+    return value[15:0];
+  endfunction
+  function automatic logic [11:0] field_43_32(input logic [47:0] value);
+    return value[43:32];
+  endfunction
+  function automatic logic [21:0] field_43_22(input logic [47:0] value);
+    return value[43:22];
+  endfunction
+  function automatic logic [31:0] field_47_16(input logic [47:0] value);
+    return value[47:16];
+  endfunction
+  function automatic logic field_bit(input logic [47:0] value, input int index);
+    return value[index];
+  endfunction
   bit          mbist_over;
   bit          fault_seen_fail;
   bit          fault_seen_address;
@@ -853,15 +871,15 @@ module psi_chip_tb;
 
     // the stress figures take DROPPED_PIXELS from the case's own read, not from these
     dropped_pixels_read = saved_dropped;
-    if (bench_replies.size() != 2 || bench_replies[0][43:32] != 12'h105 || bench_replies[1][43:32] != 12'h202) begin
+    if (bench_replies.size() != 2 || field_43_32(bench_replies[0]) != 12'h105 || field_43_32(bench_replies[1]) != 12'h202) begin
       fail($sformatf("pipeline reset in a stream: %0d replies to the reads of DROPPED_PIXELS and STATUS", bench_replies.size()));
       return;
     end
     $display("pipeline reset %0d pixels into a line, %0d idle beats before the pixels: DROPPED_PIXELS %0d of %0d, STATUS %04h",
-             lead, delay, bench_replies[0][15:0], count, bench_replies[1][15:0]);
-    if (bench_replies[0][15:0] != 16'(count))
-      fail($sformatf("pipeline reset in a stream: DROPPED_PIXELS is %0d, %0d pixels followed the reset", bench_replies[0][15:0], count));
-    if (bench_replies[1][6])
+             lead, delay, field_15_0(bench_replies[0]), count, field_15_0(bench_replies[1]));
+    if (field_15_0(bench_replies[0]) != 16'(count))
+      fail($sformatf("pipeline reset in a stream: DROPPED_PIXELS is %0d, %0d pixels followed the reset", field_15_0(bench_replies[0]), count));
+    if (field_bit(bench_replies[1], 6))
       fail("pipeline reset in a stream: STATUS.framing set by a pixel that the reset discarded");
   endtask
 
@@ -895,15 +913,15 @@ module psi_chip_tb;
     send_packet({4'd2, 4'd4, 8'h02, 16'h0000});
     #(3000.0);
     bench_phase = 1'b0;
-    if (bench_replies.size() != 2 || bench_replies[0][43:32] != 12'h302 || bench_replies[1][43:32] != 12'h402) begin
+    if (bench_replies.size() != 2 || field_43_32(bench_replies[0]) != 12'h302 || field_43_32(bench_replies[1]) != 12'h402) begin
       fail($sformatf("fifo overflow: %0d replies to two reads of STATUS", bench_replies.size()));
       return;
     end
-    $display("fifo overflow: STATUS %04h after the burst, %04h after its clear", bench_replies[0][15:0], bench_replies[1][15:0]);
-    if (!bench_replies[0][7] || !bench_replies[0][4])
-      fail($sformatf("fifo overflow: STATUS %04h after a burst at 200 MHz, fifo_overflow and packet_error expected", bench_replies[0][15:0]));
-    if (bench_replies[1][7] || bench_replies[1][4])
-      fail($sformatf("fifo overflow: STATUS %04h after a write of 1 to fifo_overflow and packet_error", bench_replies[1][15:0]));
+    $display("fifo overflow: STATUS %04h after the burst, %04h after its clear", field_15_0(bench_replies[0]), field_15_0(bench_replies[1]));
+    if (!field_bit(bench_replies[0], 7) || !field_bit(bench_replies[0], 4))
+      fail($sformatf("fifo overflow: STATUS %04h after a burst at 200 MHz, fifo_overflow and packet_error expected", field_15_0(bench_replies[0])));
+    if (field_bit(bench_replies[1], 7) || field_bit(bench_replies[1], 4))
+      fail($sformatf("fifo overflow: STATUS %04h after a write of 1 to fifo_overflow and packet_error", field_15_0(bench_replies[1])));
   endtask
 
   // test mode during the chip reset
@@ -1040,11 +1058,11 @@ module psi_chip_tb;
     expected = record_count - record_index + record_skipped;
     if (expected > 16'hFFFF)
       expected = 65535;
-    if (bench_replies.size() != 1 || bench_replies[0][43:32] != 12'hB06) begin
+    if (bench_replies.size() != 1 || field_43_32(bench_replies[0]) != 12'hB06) begin
       fail("no reply to the read of DROPPED_RECORDS");
       return;
     end
-    counted = int'(bench_replies[0][15:0]);
+    counted = int'(field_15_0(bench_replies[0]));
     $display("back-pressure: %0d of %0d records received, %0d lost, DROPPED_RECORDS %0d, %0d reads refused",
              record_count - expected, record_count, expected, counted, refused_reads);
     if (record_clears == 0 && counted != expected)
@@ -1061,11 +1079,11 @@ module psi_chip_tb;
     send_packet({4'd2, 4'hD, 8'h06, 16'h0000});
     #(3000.0);
     bench_phase = 1'b0;
-    if (bench_replies.size() != 2 || bench_replies[0][43:32] != 12'hC06 || bench_replies[1][43:32] != 12'hD06)
+    if (bench_replies.size() != 2 || field_43_32(bench_replies[0]) != 12'hC06 || field_43_32(bench_replies[1]) != 12'hD06)
       fail("no replies to the reads of DROPPED_RECORDS around its clear");
-    else if (bench_replies[0][15:0] != 16'(counted) || bench_replies[1][15:0] != 16'h0000)
+    else if (field_15_0(bench_replies[0]) != 16'(counted) || field_15_0(bench_replies[1]) != 16'h0000)
       fail($sformatf("DROPPED_RECORDS reads %0d after an unmapped write and %0d after its clear, expected %0d and 0",
-                     bench_replies[0][15:0], bench_replies[1][15:0], counted));
+                     field_15_0(bench_replies[0]), field_15_0(bench_replies[1]), counted));
   endtask
 
   // power windows of the workload
@@ -1235,7 +1253,7 @@ module psi_chip_tb;
     logic [11:0] request;
     request = stim[beat + 1][27:16];
     for (int i = 0; i < gating_records.size(); i++)
-      if (gating_records[i][47] && gating_records[i][43:32] == request && gating_record_times[i] > edge_time(beat))
+      if (field_bit(gating_records[i], 47) && field_43_32(gating_records[i]) == request && gating_record_times[i] > edge_time(beat))
         return i;
     return -1;
   endfunction
@@ -1251,14 +1269,16 @@ module psi_chip_tb;
     int          quiet_reads;
     int          quiet_records;
     logic [47:0] quiet_record;
-    logic [15:0] first_value [logic [7:0]];
+    // by register address; a plain array, since Icarus has no associative arrays
+    logic [15:0] first_value [0:255];
+    bit          first_seen [0:255];
     idle_first = edge_time(int'(gating_marks[1]));
     idle_last = edge_time(int'(gating_marks[2]));
 
     // idle stretch after the passes
     quiet_records = 0;
     foreach (gating_records[i])
-      if (!gating_records[i][47] && gating_record_times[i] > idle_first && gating_record_times[i] < idle_last) begin
+      if (!field_bit(gating_records[i], 47) && gating_record_times[i] > idle_first && gating_record_times[i] < idle_last) begin
         if (quiet_records == 0)
           quiet_record = gating_records[i];
         quiet_records++;
@@ -1278,13 +1298,15 @@ module psi_chip_tb;
         fail($sformatf("no reply to the read of %02h in the idle stretch", address));
         continue;
       end
-      value = gating_records[reply][15:0];
+      value = field_15_0(gating_records[reply]);
       if (address == 8'h02 && value[10])
         fail($sformatf("STATUS %04h shows pipeline_busy in the idle stretch", value));
-      else if (address != 8'h02 && first_value.exists(address) && first_value[address] != value)
+      else if (address != 8'h02 && first_seen[address] && first_value[address] != value)
         fail($sformatf("register %02h reads %04h and later %04h in the idle stretch", address, first_value[address], value));
-      else if (!first_value.exists(address))
+      else if (!first_seen[address]) begin
         first_value[address] = value;
+        first_seen[address] = 1'b1;
+      end
     end
     if (quiet_reads < 8)
       fail($sformatf("%0d reads in the idle stretch, 8 expected", quiet_reads));
@@ -1303,8 +1325,8 @@ module psi_chip_tb;
         fail($sformatf("the read behind the held peak is answered %0.1f core cycles after the pipeline reset", wait_time));
     end
     foreach (gating_records[i])
-      if (!gating_records[i][47] && gating_record_times[i] > edge_time(int'(gating_marks[3]))
-          && gating_records[i][43:22] == {2'b00, gating_marks[5][19:0]})
+      if (!field_bit(gating_records[i], 47) && gating_record_times[i] > edge_time(int'(gating_marks[3]))
+          && field_43_22(gating_records[i]) == {2'b00, gating_marks[5][19:0]})
         fail($sformatf("defect record %012h of the held peak left after the pipeline reset", gating_records[i]));
   endtask
 
@@ -1323,12 +1345,12 @@ module psi_chip_tb;
     bench_replies.delete();
     send_packet({4'd2, 4'd7, 8'h06, 16'h0000});
     #(3000.0);
-    if (bench_replies.size() != 1 || bench_replies[0][43:32] != 12'h706) begin
+    if (bench_replies.size() != 1 || field_43_32(bench_replies[0]) != 12'h706) begin
       fail("transmitter stall: no reply to the read of DROPPED_RECORDS");
       bench_phase = 1'b0;
       return;
     end
-    dropped = bench_replies[0][15:0];
+    dropped = field_15_0(bench_replies[0]);
 
     // first beats of a reply, then res_ready low
     first = gating_beats.size();
@@ -1385,10 +1407,10 @@ module psi_chip_tb;
     send_packet({4'd2, 4'd10, 8'h06, 16'h0000});
     #(3000.0);
     bench_phase = 1'b0;
-    if (bench_replies.size() != 1 || bench_replies[0][43:32] != 12'hA06)
+    if (bench_replies.size() != 1 || field_43_32(bench_replies[0]) != 12'hA06)
       fail("transmitter stall: no reply to the second read of DROPPED_RECORDS");
-    else if (bench_replies[0][15:0] != dropped)
-      fail($sformatf("transmitter stall: DROPPED_RECORDS went from %0d to %0d", dropped, bench_replies[0][15:0]));
+    else if (field_15_0(bench_replies[0]) != dropped)
+      fail($sformatf("transmitter stall: DROPPED_RECORDS went from %0d to %0d", dropped, field_15_0(bench_replies[0])));
   endtask
 
   // write at the pixel-side release of the chip reset
@@ -1422,11 +1444,11 @@ module psi_chip_tb;
       pix_valid = 1'b0;
       pix_packet = 1'b0;
       #(3000.0);
-      if (bench_replies.size() != 1 || bench_replies[0][47:16] != {4'b1000, 4'(12 + round), 8'h10, 16'h0000})
+      if (bench_replies.size() != 1 || field_47_16(bench_replies[0]) != {4'b1000, 4'(12 + round), 8'h10, 16'h0000})
         fail($sformatf("write sampled %0d pixel edges after rst_n rose: %0d replies to the read of THRESHOLD", round + 2, bench_replies.size()));
-      else if (bench_replies[0][15:0] != expected)
+      else if (field_15_0(bench_replies[0]) != expected)
         fail($sformatf("write sampled %0d pixel edges after rst_n rose: THRESHOLD reads %04h, expected %04h",
-                       round + 2, bench_replies[0][15:0], expected));
+                       round + 2, field_15_0(bench_replies[0]), expected));
       else
         $display("write sampled %0d pixel edges after rst_n rose: THRESHOLD reads %04h", round + 2, expected);
     end
