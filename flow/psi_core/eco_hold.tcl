@@ -29,7 +29,11 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
 
 # capacitance and slew on extracted parasitics, which read up to 20% above the estimates
-repair_design
+# This extraction is the kit's nominal RC, and sign-off reads the slow corner at 1.12 times its
+# capacitance: in run r10 the memory capture flip-flop u_quality.pm1_q[34] drove 311 fF there against
+# the limit of 300 fF, and about 278 fF here. Capacitance is therefore repaired to PSI_ECO_CAP_MARGIN
+# percent below the limit.
+repair_design -cap_margin $::env(PSI_ECO_CAP_MARGIN)
 
 # setup of register paths near zero
 # A hold delay cell shared with a functional path can leave that path short of setup at the slow
