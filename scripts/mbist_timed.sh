@@ -3,6 +3,7 @@
 # PSI_MBIST_TIMED_PERIOD_NS sets the core clock period, PSI_MBIST_TIMED_SDF_<CORNER> takes a
 # written SDF in place of the one of that corner, PSI_MBIST_TIMED_LIMIT_S is each run's time limit,
 # PSI_MBIST_TIMED_WORK the work folder, PSI_MBIST_TIMED_THREADS the runs at once (4), and
+# PSI_MBIST_TIMED_TESTS=mbist or mbist_fault runs one of the two, and
 # PSI_MBIST_TIMED_PARASITICS=flow takes the flow's parasitics of both levels (those of the flat timing)
 # even where sign-off's own of the corner are there.
 set -euo pipefail
@@ -106,19 +107,29 @@ for corner in "${corners[@]}"; do
         "$work/netlist/psi_core_icarus.v" "$dir/psi_core.sdf" "${models[@]}" \
         || fail "instances without delays at the $corner corner"
 
+    # the SRAM macros' setup and hold from the same SDF, for the bench's own checks of their inputs
+    python3 "$root/flow/sdf/sram_limits.py" "$sdf" "$dir/sram_timing.txt" > "$dir/sram_limits.log" 2>&1 \
+        || fail "SRAM limits of the $corner corner, see $dir/sram_limits.log"
+    tail -n 1 "$dir/sram_limits.log"
+
     # the slow corner's late delays, the fast corner's early ones
     selection=max
     [ $corner = fast ] && selection=min
-    iverilog -g2012 -gspecify -ginterconnect -T$selection -s psi_chip_tb -s psi_mbist_timed_tb -s psi_power_up \
+    iverilog -g2012 -gspecify -ginterconnect -T$selection -DPSI_SRAM_TIMING_CHECKS \
+        -s psi_chip_tb -s psi_mbist_timed_tb -s psi_power_up \
         -o "$dir/bench.vvp" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
         "$kit/sg13g2_io/verilog/sg13g2_io.v" "$root/tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv" \
-        "$root/tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv" "$root/tb/psi_tb_sram.sv" \
+        "$root/tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv" "$root/tb/psi_tb_sram.sv" "$root/tb/psi_sram_checks.sv" \
         "$work/netlist/psi_chip_icarus.v" "$work/netlist/psi_core_icarus.v" "$work/netlist/power_up.v" \
         "${PSI_MBIST_TIMED_BENCH:-$root/tb/psi_chip_tb.sv}" "$root/tb/psi_mbist_timed_tb.sv" \
         > "$dir/compile.log" 2>&1 || fail "Icarus compile at the $corner corner, see $dir/compile.log"
     echo "$corner: Icarus drops $(grep -c 'Timing checks are not supported' "$dir/compile.log" || true) timing check statements" \
          "and $(grep -c 'ifnone with an edge-sensitive path is not supported' "$dir/compile.log" || true) ifnone edge paths of the cell models"
     for arguments in "${bench_runs[@]}"; do
+        # PSI_MBIST_TIMED_TESTS picks some of the two runs, for the check's own bad-input runs
+        if [ -n "${PSI_MBIST_TIMED_TESTS:-}" ] && ! grep -qw -- "${arguments%% *}" <<< "$(sed 's/[^ ]*/+test=&/g' <<< "$PSI_MBIST_TIMED_TESTS")"; then
+            continue
+        fi
         runs+=("$corner $arguments")
     done
 done
@@ -132,7 +143,8 @@ for run in "${runs[@]}"; do
     corner=$1
     test=${2#+test=}
     dir=$work/$corner
-    arguments=("${@:2}" +case=mbist +period_ns=$period +chip_sdf=$dir/psi_chip.sdf +core_sdf=$dir/psi_core.sdf)
+    arguments=("${@:2}" +case=mbist +period_ns=$period +chip_sdf=$dir/psi_chip.sdf +core_sdf=$dir/psi_core.sdf
+               +sram_timing=$dir/sram_timing.txt)
     (
         start=$(date +%s)
         code=0
@@ -197,5 +209,6 @@ for run in "${runs[@]}"; do
     [ $verdict = pass ] || status=1
 done
 
-echo "timing checks: not evaluated, since Icarus 13 ignores \$setuphold and the SDF's TIMINGCHECK"
+echo "timing checks: the SRAM macros' setup and hold from the SDF by the bench's own checks (tb/psi_sram_checks.sv);" \
+     "those of the cells not evaluated, since Icarus 13 ignores \$setuphold and the SDF's TIMINGCHECK"
 exit $status

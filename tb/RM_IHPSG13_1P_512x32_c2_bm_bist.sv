@@ -42,6 +42,29 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     .A_BIST_BM(A_BIST_BM)
   );
 
+`ifdef PSI_SRAM_TIMING_CHECKS
+  // setup and hold from the SDF, for the timed memory test in Icarus alone (tb/psi_sram_checks.sv)
+  psi_sram_checks #(
+    .TYPE("RM_IHPSG13_1P_512x32_c2_bm_bist"),
+    .WIDTH(32)
+  ) u_checks (
+    .clk(A_CLK),
+    .men(A_MEN),
+    .wen(A_WEN),
+    .ren(A_REN),
+    .addr(A_ADDR),
+    .din(A_DIN),
+    .bm(A_BM),
+    .bist_clk(A_BIST_CLK),
+    .bist_men(A_BIST_MEN),
+    .bist_wen(A_BIST_WEN),
+    .bist_ren(A_BIST_REN),
+    .bist_addr(A_BIST_ADDR),
+    .bist_din(A_BIST_DIN),
+    .bist_bm(A_BIST_BM)
+  );
+`endif
+
   // macro timing, annotated from the kit's Liberty
   // The Liberty times A_DOUT from A_CLK alone, which the wrappers tie to A_BIST_CLK.
   // The check conditions carry the names of its sdf_cond, so that an SDF reader can match them.
