@@ -3,7 +3,8 @@
 # PSI_MBIST_TIMED_PERIOD_NS sets the core clock period, PSI_MBIST_TIMED_SDF_<CORNER> takes a
 # written SDF in place of the one of that corner, PSI_MBIST_TIMED_LIMIT_S is each run's time limit,
 # PSI_MBIST_TIMED_WORK the work folder, PSI_MBIST_TIMED_THREADS the runs at once (4), and
-# PSI_MBIST_TIMED_TESTS=mbist or mbist_fault runs one of the two, and
+# PSI_MBIST_TIMED_TESTS=mbist or mbist_fault runs one of the two, PSI_MBIST_TIMED_SRAM_LIMITS takes a
+# written file of SRAM limits in place of the one from the SDF (both for bad inputs), and
 # PSI_MBIST_TIMED_PARASITICS=flow takes the flow's parasitics of both levels (those of the flat timing)
 # even where sign-off's own of the corner are there.
 set -euo pipefail
@@ -111,6 +112,11 @@ for corner in "${corners[@]}"; do
     python3 "$root/flow/sdf/sram_limits.py" "$sdf" "$dir/sram_timing.txt" > "$dir/sram_limits.log" 2>&1 \
         || fail "SRAM limits of the $corner corner, see $dir/sram_limits.log"
     tail -n 1 "$dir/sram_limits.log"
+    if [ -n "${PSI_MBIST_TIMED_SRAM_LIMITS:-}" ]; then
+        [ -r "$PSI_MBIST_TIMED_SRAM_LIMITS" ] || fail "missing $PSI_MBIST_TIMED_SRAM_LIMITS"
+        echo "$corner: SRAM limits taken from $PSI_MBIST_TIMED_SRAM_LIMITS"
+        cp "$PSI_MBIST_TIMED_SRAM_LIMITS" "$dir/sram_timing.txt"
+    fi
 
     # the slow corner's late delays, the fast corner's early ones
     selection=max
