@@ -426,7 +426,9 @@ module psi_chip_tb;
 
     // ready latency and reset checks
     if (outputs_checked && rst_n) begin
-      if ($isunknown({res_valid, res_data, res_clk}))
+      // one $isunknown a signal: Icarus 13, which runs the timed memory test, finds a concatenation of
+      // known wires unknown
+      if ($isunknown(res_valid) || $isunknown(res_data) || $isunknown(res_clk))
         fail("unknown value on the result port");
       ready_latency: assert (!res_valid || allowed)
         else fail($sformatf("res_valid at result edge %0d although res_ready was 0 after edge %0d", result_edges, result_edges - 2));
