@@ -37,6 +37,7 @@ module psi_sram_checks #(
   real   last_edge [2];
   bit    condition_at_edge [GROUPS];
   int    violations;
+  string where;
 
   initial begin
     string file_name;
@@ -54,6 +55,7 @@ module psi_sram_checks #(
     last_edge[0] = -1.0e9;
     last_edge[1] = -1.0e9;
     violations = 0;
+    where = $sformatf("%m");
     if (!$value$plusargs("sram_timing=%s", file_name)) begin
       $display("BENCH FAIL SRAM timing checks at %m have no +sram_timing file");
       $finish;
@@ -86,10 +88,10 @@ module psi_sram_checks #(
 
   task automatic violation(input int g, input real change, input real edge_time);
     violations++;
-    $display("timing violation: %s of %m changes %0.3f ns from the clock edge at %0.3f ns (setup %0.3f, hold %0.3f)",
-             group_name[g], change - edge_time, edge_time, setup_ns[g], hold_ns[g]);
+    $display("timing violation: %s of %s changes %0.3f ns from the clock edge at %0.3f ns (setup %0.3f, hold %0.3f)",
+             group_name[g], where, change - edge_time, edge_time, setup_ns[g], hold_ns[g]);
     if (violations >= MOST_VIOLATIONS) begin
-      $display("BENCH FAIL %0d SRAM timing violations at %m", violations);
+      $display("BENCH FAIL %0d SRAM timing violations at %s", violations, where);
       $finish;
     end
   endtask
