@@ -51,6 +51,13 @@ clock, reset and test  south  Metal2  10 um  from the west, ``core_clk``, ``rst_
 
 The pixel pins are centred between ``u_pm1`` and ``u_pm0``, the result pins between ``u_hl3`` and ``u_uw``, and the south pins between ``u_pm1`` and ``u_hl0``. Each row is in the order of its pads, so the routes from the pads need not cross. The pixel pads of the south and north edges are routed around the partition's corners to its west edge.
 
+Keep-outs
+---------
+
+* The partition's abstract obstructs Metal1 to TopMetal1 over its whole outline. The top routes no signal over the partition and places no cell in it; its only metal there are the TopMetal2 straps of Supply, with their vias to the partition's TopMetal1 supply pins.
+* The 80 um ring channel on every side of the partition holds the core ring, the antenna diodes beside the partition's pins, the top's fill and all routes between pins and pads. Nothing else is placed in it.
+* Inside the partition each macro has a halo of 20 um without standard-cell rows (``PSI_MACRO_HALO``), and the macros lie flush with the partition's edges (Cobh-PSI plan, Floorplan). These are the partition's own and need nothing of the top.
+
 Supply
 ------
 
@@ -218,7 +225,19 @@ Manifest
 
 ``MANIFEST.tsv`` lists every file of the hand-off with its size in bytes, its SHA-256 checksum, the run name, the commit of the checkout and whether the checkout had changes or untracked files. It is written last, and only when every step and every read-back has passed, so a folder without it is not a hand-off. ``make handoff`` prints ``FIGURE handoff_files`` with the number of files, and the read-back result of each view.
 
-Open items
-----------
+What the views leave out
+------------------------
 
-The open items of both levels, each with its best figure and its cause, stand in the sign-off pending list (``signoff/pending``). The figures measured so far are in the README's table of targets.
+* The timing models of the partition are written from the flow's constraint set, with ``test_mode`` and ``scan_en`` free, and carry no power tables. Power is in the hand-off's power reports, not in the views.
+* The chip's timing models carry the functional arcs only, with ``test_mode`` and ``scan_en`` at 0.
+* The abstracts carry no antenna areas of their own; the partition's inputs carry the gate area of ``sg13g2_buf_1`` (What the top provides), and the top adds the diodes.
+* The flow's ``6_final.v`` of the partition omits the antenna diodes; the hand-off's netlists include them, and leave out only fill.
+* The memories are the kit's macros, black boxes to sign-off's LVS and DRC, and their layouts are merged from the kit into the partition's GDS.
+
+Known limits
+------------
+
+* Scan capture does not test the enable logic of any clock gate, and neither scan nor the memory test exercises the macros' functional address, data and enable pins (Cobh-PSI production test).
+* The flow's parasitics are one nominal extraction. The flat timing reads them at both corners; sign-off extracts each corner again with the kit's nominal rules scaled by 1.12 and 0.88, since the kit has no corner rules.
+* The timed memory test evaluates the SRAM macros' setup and hold from the SDF by its own monitor, because Icarus 13 ignores ``$setuphold`` and the SDF's timing checks. The standard cells' setup and hold in that run are left to static timing at the same corners (Cobh-PSI production test, Timed memory test).
+* The open items of both levels, if any, stand in the sign-off pending list (``signoff/pending``) with their best figure and cause. The figures of the release are in the README's table of targets.

@@ -214,7 +214,7 @@ These flip-flops stay free-running, about 200 of them:
 
 The test enable of every gate is ``scan_en`` or ``test_mode``, so in shift and capture every gated register is clocked on each edge, as behind the root gates. The memory test needs none of the new gates open: they guard no macro, and the registers behind them load on the same events during the memory test as outside it, such as the control write that starts it and the read that returns its result.
 
-The tree builder balances a shallow gated subtree against the deeper ones with a chain of delay buffers in front of the gate. After the tree is built, the flow moves each such chain behind its gate, so the delay is quiet while the gate is closed (``gate_delay.tcl``). With the pixel clock running and no valid pixels, the only switching is in the free-running flip-flops listed above, the serialiser behind ``u_cg_serial`` at half rate, the result clock and the clock tree above the gates.
+The tree builder balances a shallow gated subtree against the deeper ones with a chain of delay buffers in front of the gate. After the tree is built, the flow moves each such chain behind its gate, so the delay is quiet while the gate is closed (``gate_delay.tcl``), splits each clock net above the fanout limit of 8 (``clock_fanout.tcl``) and then balances the tree again (``clock_balance.tcl``). The tree builder's balance, in steps of whole delay buffers, left the gated subtrees' mean latencies up to 0.39 ns apart, and the memory capture flip-flops beside the south macros hang on long wires of 4-drive buffers. The balance step adds or removes buffers of each gate's own chain until its flip-flops' mean latency is nearest the median, makes a clock buffer above the latest flip-flops 16-drive where its own stage is slower than 0.3 ns, and puts the flip-flops of a clock net that are more than 0.3 ns earlier than the latest behind one more 4-drive buffer. The added buffers are behind the gates, where they are quiet in idle. With the pixel clock running and no valid pixels, the only switching is in the free-running flip-flops listed above, the serialiser behind ``u_cg_serial`` at half rate, the result clock and the clock tree above the gates.
 
 Each enable reaches its gate from flip-flops of the same clock, or for ``u_cg_capture`` from the pixel port, and the gate cell's Liberty carries setup and hold on ``GATE``, so sign-off times every enable against the gate's own clock in every mode and corner. Because the test enable includes ``test_mode``, the gates are open in capture too, so capture does not test the enable logic of any gate. Stuck-at faults there are not covered by scan.
 

@@ -104,11 +104,11 @@ export MAX_ROUTING_LAYER = Metal5
 # last hold repair on the routed database with extracted parasitics, then the result domain's test clock
 export POST_DETAIL_ROUTE_TCL = $(PSI_FLOW)/post_route.tcl
 export PSI_ECO_HOLD_MARGIN = 0.1
-# capacitance repaired this far below the limit on the nominal extraction, since sign-off's slow corner
-# reads 1.12 times its capacitance (run r10)
+# capacitance and slew repaired this far below the limit on the nominal extraction, since sign-off's
+# slow corner reads 1.12 times its capacitance (runs r10 and r11)
 export PSI_ECO_CAP_MARGIN = 15
-# register paths below this setup slack in the routed session get 4-drive buffers (run r09)
-export PSI_ECO_SETUP_MARGIN = 0.3
+# register paths below this setup slack in the routed session get 4-drive buffers (runs r09 and r11)
+export PSI_ECO_SETUP_MARGIN = 0.5
 # delay buffers left on the result clock multiplexers' test inputs
 export PSI_TEST_CLOCK_KEEP = 5
 # decap cells go in ahead of detailed routing, so the fillers are plain

@@ -33,7 +33,8 @@ global_route -start_incremental -allow_congestion
 # capacitance: in run r10 the memory capture flip-flop u_quality.pm1_q[34] drove 311 fF there against
 # the limit of 300 fF, and about 278 fF here. Capacitance is therefore repaired to PSI_ECO_CAP_MARGIN
 # percent below the limit.
-repair_design -cap_margin $::env(PSI_ECO_CAP_MARGIN)
+# Slew reads the same way: r11's sign-off found 0.605 ns at u_hl2's A_MEN against the macro's 0.595 ns.
+repair_design -cap_margin $::env(PSI_ECO_CAP_MARGIN) -slew_margin $::env(PSI_ECO_CAP_MARGIN)
 
 # setup of register paths near zero
 # A hold delay cell shared with a functional path can leave that path short of setup at the slow
@@ -42,9 +43,12 @@ repair_design -cap_margin $::env(PSI_ECO_CAP_MARGIN)
 # derates. Every 1- and 2-drive buffer on a register path below PSI_ECO_SETUP_MARGIN becomes a 4-drive
 # one in place, and is placed and routed again with the hold repair's cells. Output ports are left out,
 # since this session mixes the corners' latencies of the divided result clock.
+# Run r11's sign-off found the same endpoint at -0.314 ns through a branch of the fanout tree that this
+# session did not rank first (-0.145 ns here), so up to 20 paths of each endpoint are taken, and the
+# margin covers the difference between this session and sign-off's slow corner.
 set setup_margin $::env(PSI_ECO_SETUP_MARGIN)
 set upsized 0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max $setup_margin] {
   set endpoint [get_property $path_end endpoint]
   if { [get_property $endpoint is_port] } {
     continue
@@ -57,6 +61,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
     }
     if { [lsearch {sg13g2_buf_1 sg13g2_buf_2} [get_property $inst ref_name]] >= 0 } {
       replace_cell $inst sg13g2_buf_4
+      puts "setup repair: [get_full_name $inst] made 4-drive"
       incr upsized
     }
   }
