@@ -10,7 +10,7 @@ SRAM_CHECK_STAGE ?= 4_cts
 CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl flow/psi_core/*.mk flow/psi_core/constraints/*.sdc))
 
 .PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
-  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff handoff clock-gates mbist-timed clean
+  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff release handoff clock-gates mbist-timed clean
 
 # reference model and its cases
 model:
@@ -194,12 +194,19 @@ signoff: chip
 	grep -E '^(FAIL|FIGURE|mbist_timed|timing checks)' $(MBIST_TIMED_LOG) || { echo "project check mbist-timed printed no verdict"; status=1; }; \
 	exit $$status
 
+# the release bars on both levels, after make signoff has recorded its figures, which a release compares
+release:
+	status=0; \
+	signoff run signoff/psi_core.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release/psi_core || status=1; \
+	signoff run signoff/psi_chip.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release/psi_chip || status=1; \
+	exit $$status
+
 # the memory test runs at both corners on the routed netlists of both levels, with SDF annotated
 mbist-timed:
 	scripts/mbist_timed.sh
 
 # hand-off views and reports of both levels, from the signed-off databases and the whole sign-off runs
-HANDOFF_RUN ?= r09
+HANDOFF_RUN ?= r12
 
 handoff:
 	HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_CORE_RESULTS=$(PSI_CORE_RESULTS) HANDOFF_CHIP_RESULTS=$(PSI_CHIP_RESULTS) \
