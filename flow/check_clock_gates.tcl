@@ -83,6 +83,10 @@ proc pin_role {iterm} {
   if {[regexp {^sg13g2_(buf|dlygate|dlyb|inv)_} $name]} {
     return pass
   }
+  # the antenna repair's diodes on long clock nets load them and pass nothing on (run r11)
+  if {$name == "sg13g2_antennanp"} {
+    return diode
+  }
   if {[regexp {^sg13g2_mux2_} $name] && $pin == "A0"} {
     return pass
   }
@@ -108,6 +112,8 @@ proc output_net {inst} {
 proc is_delay {inst} {
   return [regexp {^(delaybuf_|gatedelay_)|^sg13g2_dly} "[$inst getName] [[$inst getMaster] getName]"]
 }
+
+set ::clock_diodes 0
 
 # every pin a clock reaches from its roots, with the gates passed on the way
 # A sink records its root, the cells between the root and it, the delay buffers among them, the gates
@@ -159,6 +165,9 @@ proc trace_clocks {block roots} {
               lappend pending [list $output $root [expr {$level + 1}] $delays [concat $gates [list [$inst getName]]] [$inst getName]]
             }
           }
+        }
+        diode {
+          incr ::clock_diodes
         }
         default {
           dict set others $pin $owner
@@ -487,6 +496,7 @@ close $channel
 # figures
 set free_flops $count(,flop)
 puts "FIGURE clock_gates [llength $gates]"
+puts "FIGURE clock_antenna_diodes $::clock_diodes"
 puts "FIGURE gated_flops $gated_flops"
 puts "FIGURE free_running_flops $free_flops"
 if {$gated_flops + $free_flops > 0} {
