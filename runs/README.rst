@@ -20,6 +20,8 @@ r06    5            GDS, whole sign-off     met        0.00       met        0  
 r07    5            GDS, whole sign-off     +0.358     0.00       +0.035     0         0      1,574,070 (55.4%)
 r08    5            GDS, whole sign-off     +0.359     0.00       +0.036     0         0      1,573,343 (55.3%)
 r09    5            GDS, whole sign-off     -0.135     -0.14      +0.063     0         0      1,522,522 (53.6%)
+r10    5            GDS, sign-off stopped   met        0.00       met        0         0      see r10
+r11    5            GDS, release bars       -0.314     -1.14      +0.070     0         0      see r11
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
@@ -33,3 +35,5 @@ Records:
 * r07_clean_route.rst: the ECO without in-session extraction, with capacitance and antenna repair, and the chip around the partition.
 * r08_test_clock.rst: the result domain's test clock taken off its delay chain by ECO, the partition's views with result-port arcs, the chip's fill on the drawing grid, and both levels signed off.
 * r09_idle_power.rst: clock gates on the event-driven registers, a tree of smaller buffers with its delay chains behind the gates, idle power from 25.49% to 5.21%, and the first clean ``make signoff``, whose partition missed setup on one path and the fanout limit on one clock buffer.
+* r10_clock_balance.rst: the clean build of r09's fixes, whose partition missed the capacitance limit at one memory capture flip-flop, and the clock-tree trials on its placement that led to the balance step after the tree.
+* r11_balanced_tree.rst: the balanced tree through a whole build, insertion delay 3.298 ns and skew 0.425 ns over both levels, the timed memory test passing at both corners, and the partition's misses on one setup path and one macro pin's slew.
