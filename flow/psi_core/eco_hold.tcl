@@ -36,6 +36,72 @@ global_route -start_incremental -allow_congestion
 # Slew reads the same way: r11's sign-off found 0.605 ns at u_hl2's A_MEN against the macro's 0.595 ns.
 repair_design -cap_margin $::env(PSI_ECO_CAP_MARGIN) -slew_margin $::env(PSI_ECO_CAP_MARGIN)
 
+# hold delay cells that setup cannot afford
+# The clock tree stage's hold repair, on estimated parasitics and with the test clock paths of the
+# flow's constraints, put delay cells on paths that the routed extraction shows with hold to spare: in
+# run r11 two cells of 0.74 ns each sat behind u_tx.ready_sample on the path that missed setup by
+# 0.314 ns at sign-off, with at least 0.72 ns of hold slack through them at the fast corner. A delay
+# cell on a path below PSI_ECO_SETUP_MARGIN goes where the hold slack through it, the worst of both
+# corners, stays above PSI_ECO_HOLD_MARGIN after its own fastest delay and 0.1 ns more is taken off.
+# Its loads move to its input net, whose route is made again. One cell at a time, worst setup first,
+# so each decision sees the timing after the last.
+set removed_cells 0
+set rerouted_nets {}
+set candidates {}
+foreach inst [get_cells -hierarchical *] {
+  if { [string match sg13g2_dlygate* [get_property $inst ref_name]] } {
+    set setup [get_property [get_pins [get_full_name $inst]/X] slack_max]
+    if { $setup != "INF" && $setup < $::env(PSI_ECO_SETUP_MARGIN) } {
+      lappend candidates [list [get_full_name $inst] $setup]
+    }
+  }
+}
+foreach candidate [lsort -real -index 1 $candidates] {
+  set name [lindex $candidate 0]
+  set output_pin [get_pins $name/X]
+  set input_pin [get_pins $name/A]
+  set setup [get_property $output_pin slack_max]
+  set hold [get_property $output_pin slack_min]
+  if { $setup == "INF" || $setup >= $::env(PSI_ECO_SETUP_MARGIN) || $hold == "INF" } {
+    continue
+  }
+  set cost 0
+  foreach edge {rise fall} {
+    set delay [expr { [get_property $output_pin arrival_min_$edge] - [get_property $input_pin arrival_min_$edge] }]
+    set cost [expr { max($cost, $delay) }]
+  }
+  if { $hold - $cost - 0.1 < $::env(PSI_ECO_HOLD_MARGIN) } {
+    continue
+  }
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach net [list $input $output] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  odb::dbNet_destroy $output
+  odb::dbInst_destroy $inst
+  lappend rerouted_nets $input
+  puts [format "hold cell %s removed: setup %.3f ns, hold %.3f ns, its fastest delay %.3f ns" $name $setup $hold $cost]
+  incr removed_cells
+}
+puts "hold cells removed for setup: $removed_cells"
+
 # setup of register paths near zero
 # A hold delay cell shared with a functional path can leave that path short of setup at the slow
 # corner: run r09's sign-off found ready_sample to the serialiser at -0.135 ns behind one delay cell and
@@ -139,7 +205,7 @@ if { [llength $added] } {
   }
 }
 global_route -end_incremental -allow_congestion
-if { [llength $added] } {
+if { [llength $added] || $removed_cells } {
   detailed_route {*}$::all_args
 
   # rerouted nets can break the antenna rules again
