@@ -61,8 +61,27 @@ foreach candidate [lsort -real -index 1 $candidates] {
   set output_pin [get_pins $name/X]
   set input_pin [get_pins $name/A]
   set setup [get_property $output_pin slack_max]
-  set hold [get_property $output_pin slack_min]
-  if { $setup == "INF" || $setup >= $::env(PSI_ECO_SETUP_MARGIN) || $hold == "INF" } {
+  if { $setup == "INF" || $setup >= $::env(PSI_ECO_SETUP_MARGIN) } {
+    continue
+  }
+  # hold through the cell, over paths captured by a clock that is not generated: this two-corner
+  # session takes a generated clock's source latency at the slow corner's delays on both corners, so it
+  # reads hold at the result clock's registers up to 2 ns worse than sign-off does (r11: -0.84 ns here
+  # against +1.59 ns at sign-off's fast corner, through the same cell); those endpoints are left to
+  # the setup and hold of sign-off and of the flat timing
+  set hold INF
+  foreach path_end [find_timing_paths -path_delay min -through $output_pin -group_path_count 200 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set capture [get_property $path_end endpoint_clock]
+    if { $capture != "" && $capture != "NULL" && [get_property $capture is_generated] } {
+      continue
+    }
+    set slack [get_property $path_end slack]
+    if { $hold == "INF" || $slack < $hold } {
+      set hold $slack
+    }
+  }
+  if { $hold == "INF" } {
     continue
   }
   set cost 0
