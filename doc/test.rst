@@ -132,6 +132,29 @@ bit  instance      macro                                unit             place i
 
 ``MBIST_ADDR`` holds the word address of the first failing read in time in any macro. All macros step through the same addresses together, so that address belongs to at least one of the macros whose bits are set, and the first failure of another macro later in the test leaves no address.
 
+Timed memory test
+~~~~~~~~~~~~~~~~~
+
+``make mbist-timed`` (``scripts/mbist_timed.sh``) runs the bench's ``mbist`` and ``mbist_fault`` runs on the routed netlists of both levels in Icarus Verilog, with the delays of the slow and of the fast corner annotated from SDF, ``core_clk`` at 8.695 ns. The test is started and its result read back in-band through reply records, by the procedure above. ``make signoff`` runs it beside the sign-off runs.
+
+* OpenSTA writes one SDF for each corner from the final databases of both levels, their netlists and the flow's extracted parasitics (those of the flat timing), pads included; the slow corner's late delays and the fast corner's early ones are annotated.
+* The SRAM simulation model carries the macro's clock-to-output as a module path and its setup, hold and pulse width as timing checks, with the Liberty's conditions, so that the SDF of each corner annotates them.
+* Icarus 13 ignores ``$setuphold`` and the SDF's timing checks. The SRAM macros' setup and hold are therefore checked by the bench's own monitor in each macro model (``tb/psi_sram_checks.sv``), with the largest setup and hold of each input group of each macro type in that corner's SDF (``flow/sdf/sram_limits.py``). A change of an input inside the window of a clock edge at which the check's condition holds is a violation. The standard cells' setup and hold are not evaluated in this run; static timing covers them at the same corners (``make flat-timing`` and sign-off).
+* The check fails when an instance with a module path is left without annotation, when the simulator reports an SDF error or warning, when a timing check or the SRAM monitor reports a violation, when a run does not finish in its time limit, or when the fault run does not report the faulty macros (``MBIST_FAIL`` 0x7F and ``MBIST_ADDR`` 347). It prints the annotated instance count and the core cycles of each run.
+
+Results of run r11 (commit 0105ff5's bench on the netlists of commit 07cd322):
+
+==========  ==============  ===================  ==============  ==============
+corner      run             annotated instances  core cycles     result
+==========  ==============  ===================  ==============  ==============
+slow        ``mbist``       44,827, none left    62,223          pass
+slow        ``mbist_fault`` 44,827, none left    62,933          pass
+fast        ``mbist``       44,827, none left    62,223          pass
+fast        ``mbist_fault`` 44,827, none left    62,933          pass
+==========  ==============  ===================  ==============  ==============
+
+No SRAM timing violation was reported in any run. Each run took about 50 minutes. The SRAM monitor was seen to fire on a bad input: the same bench and netlist (run r10's) compiled without SDF, where the inputs change at the clock edge, ended with 20 violations at the first memory accesses. Before the bench's unknown check took each signal apart, every timed run failed at the first result clock edge, because Icarus 13 finds a concatenation of known wires unknown.
+
 Functional testbench
 --------------------
 
