@@ -125,7 +125,7 @@ What the top provides
 Hand-off views
 --------------
 
-``make handoff`` collects the views and reports of both levels into ``build/handoff`` from the databases that the whole sign-off runs of ``psi_core`` and ``psi_chip`` read. The run is named by ``HANDOFF_RUN`` (``r09`` unless set), and every input is taken from a make variable, so a flow variant or another sign-off folder can be handed off without a change to the scripts. Before anything is written, the final databases of both levels, the chip's GDS and the partition's views are compared with the checksums that each sign-off report recorded for its inputs. A file that sign-off did not read, or that has changed since, stops the hand-off, as does any missing input.
+``make handoff`` collects the views and reports of both levels into ``build/handoff`` from the databases that the whole sign-off runs of ``psi_core`` and ``psi_chip`` read. The run is named by ``HANDOFF_RUN``, and every input is taken from a make variable, so a flow variant or another sign-off folder can be handed off without a change to the scripts. Before anything is written, the final databases of both levels, the chip's GDS and the partition's views are compared with the checksums that each sign-off report recorded for its inputs. A file that sign-off did not read, or that has changed since, stops the hand-off, as does any missing input.
 
 The chip's GDS is ``6_final.gds`` of the chip's flow, which carries the seal ring and the fill and is the file that the chip's sign-off configuration names. The parasitics are those that sign-off extracted for each corner. The constraints are the mode files that each level's sign-off configuration lists, joined in its order. Each set first sets ``::clock_tree_built``, so that the clocks are propagated, as they must be on the routed database.
 

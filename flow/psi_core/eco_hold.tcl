@@ -36,6 +36,20 @@ global_route -start_incremental -allow_congestion
 # Slew reads the same way: r11's sign-off found 0.605 ns at u_hl2's A_MEN against the macro's 0.595 ns.
 repair_design -cap_margin $::env(PSI_ECO_CAP_MARGIN) -slew_margin $::env(PSI_ECO_CAP_MARGIN)
 
+# The buffers that repair_design adds drive nets that have no extracted parasitics in this session, so
+# it sizes them as if their wires were short: in trial e3 (r11's routed partition with this ECO) a
+# 1-drive fanout buffer that it added behind u_quality.pm1_q[4] drove 246 fF at a 1.55 ns slew, and
+# that path missed setup by 0.134 ns at sign-off while this session saw it above the setup margin.
+# Each 1- or 2-drive buffer that it added becomes a 4-drive one.
+set design_upsized 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] && [lsearch {sg13g2_buf_1 sg13g2_buf_2} [[$inst getMaster] getName]] >= 0 } {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+    incr design_upsized
+  }
+}
+puts "design repair: $design_upsized of its new buffers made 4-drive"
+
 # hold delay cells that setup cannot afford
 # The clock tree stage's hold repair, on estimated parasitics and with the test clock paths of the
 # flow's constraints, put delay cells on paths that the routed extraction shows with hold to spare: in
