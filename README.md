@@ -64,7 +64,7 @@ These checks are the project's own and stand beside `signoff`. Each was seen to 
 | `scripts/idle_power.sh` | `idle-power` | idle standard-cell power against full load from the workload's windows, on the final or (`PSI_POWER_STAGE=4_cts`) the clock-tree database | 4.79% | swapped windows, a wrong scope |
 | `flow/check_clock_gates.tcl` | `clock-gates` | each clock gate's subtree and sinks, no buffer shared with free-running sinks, root gates near the root, idle and load power by gate; antenna diodes on clock nets counted apart | failed on an antenna diode in r11; with the diode rule, pass on r11's database (20 gates, no shared buffer, root gates at most 3 levels down) | a gated flip-flop moved onto a free-running net, the reverse, a missing window |
 | `scripts/handoff.sh` | `handoff` | every hand-off view collected from the signed-off databases, checked against what sign-off read, and read back | not run on r11; pass on r08, 155 files | a missing SPEF, a broken Liberty, an SDC naming a missing port, a SPEF with one net removed |
-| `scripts/mbist_timed.sh` | `mbist-timed` | the `mbist` and `mbist_fault` runs on the routed netlists with SDF at the slow and fast corners: every timed instance annotated, no SDF message, no SRAM setup or hold violation (the bench's own monitor), the run finished and the fault run's fail bits | pass at both corners | the netlist without delays (SRAM violations at the first writes) |
+| `scripts/mbist_timed.sh` | `mbist-timed` | the `mbist` and `mbist_fault` runs on the routed netlists with SDF at the slow and fast corners: every timed instance annotated, no SDF message, no SRAM setup or hold violation (the bench's own monitor), the run finished and the fault run's fail bits | pass at both corners | data-input hold limits at three times the SDF's, `core_clk` at 3.5 ns |
 | `flow/check_current_density.py` | `current-density` | every supply segment against the technology LEF's DC limits, from `signoff`'s IR files | failed: no IR files from r11's stopped runs; r09: 12.3% (partition), 30.0% (chip) | LEF limits at a tenth, an unparsable line, a via row moved away, a TopVia2 limit at a tenth |
 | `flow/psi_chip/check_result_routes.py` | `psi_chip-check-routes` | the result port's routes match in length and delay | 4.2 um, 2.7 ps | the router's own unmatched routes |
 | `flow/psi_chip/pad_list.tcl` | `pads-doc` | `doc/pads.rst` agrees with the floorplan database | pass | a wrong cell, a duplicate position, a wrong net |
