@@ -47,3 +47,25 @@ current density                      failed: the stopped sign-off runs left no I
 ===================================  ===========================================================================
 
 The clock tree meets both flat targets with margin: insertion delay 0.32 ns and skew 0.22 ns lower than r10's.
+
+ECO trials on r11's routed partition
+------------------------------------
+
+Each trial reran the partition's routing stage (detailed routing and the ECO after it) and the finishing stage on r11's global route (``5_1_grt.odb``), at 6 or 7 threads, as flow variants, and judged them with ``signoff run signoff/psi_core.toml --only slack,electrical -D core_variant=...``.
+
+=====  ========================================================================  ==========  ===========================================================
+trial  ECO                                                                       electrical  slack at the slow corner
+=====  ========================================================================  ==========  ===========================================================
+e1     slew repaired with the 15% margin; setup step over 20 paths of each       pass        -0.197 ns, ``ready_sample`` to ``offer_byte[0]``, 4 endpoints
+       endpoint below 0.5 ns (48 buffers made 4-drive, the failing branch too)
+e3     as e1, and hold delay cells taken off paths below the setup margin        pass        -0.134 ns, ``u_quality.pm1_q[4]`` to
+       where hold to non-generated clocks stays above the margin (two removed,               ``s4_vertical_lower[10]``, 2 endpoints
+       ``hold9794`` behind ``ready_sample`` among them)
+e4     as e3, and the design repair's 47 new buffers made 4-drive                 pass        +0.223 ns (60 of 60 items), hold +0.069 ns
+=====  ========================================================================  ==========  ===========================================================
+
+In e3 the result domain's path passed; the new miss runs through a 1-drive fanout buffer that the ECO's own design repair had added behind the memory capture flip-flop, driving 246 fF at a 1.55 ns slew. The session that sizes it has no extracted parasitics for the nets that the repair makes, and saw the path above the setup margin. Commit f6e5f1e makes each buffer that the design repair adds 4-drive.
+
+A first version of the hold-cell removal (e2) removed nothing: the two-corner session reads hold at the result clock's registers up to 2 ns worse than sign-off, because it takes the generated clock's source latency at the slow corner's delays on both corners (-0.84 ns here against +1.59 ns at sign-off's fast corner, through the same cell). The removal therefore leaves endpoints of generated clocks to sign-off and the flat timing.
+
+Run r13, a clean ``make signoff`` from commit 8d5bd64 (the ECO of e3), reproduced e3's partition exactly: setup -0.13368 ns on the same path, electrical passed. Trial e4 is the ECO of commit f6e5f1e on the same global route, so a clean build of that commit is expected to give e4's partition; that run has not been made.
