@@ -22,6 +22,7 @@ r08    5            GDS, whole sign-off     +0.359     0.00       +0.036     0  
 r09    5            GDS, whole sign-off     -0.135     -0.14      +0.063     0         0      1,522,522 (53.6%)
 r10    5            GDS, sign-off stopped   met        0.00       met        0         0      see r10
 r11    5            GDS, release bars       -0.314     -1.14      +0.070     0         0      see r11
+r13    5            GDS, partition slack    -0.134     -0.17      +0.069     0         0      see r11
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
