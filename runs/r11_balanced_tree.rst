@@ -69,3 +69,10 @@ In e3 the result domain's path passed; the new miss runs through a 1-drive fanou
 A first version of the hold-cell removal (e2) removed nothing: the two-corner session reads hold at the result clock's registers up to 2 ns worse than sign-off, because it takes the generated clock's source latency at the slow corner's delays on both corners (-0.84 ns here against +1.59 ns at sign-off's fast corner, through the same cell). The removal therefore leaves endpoints of generated clocks to sign-off and the flat timing.
 
 Run r13, a clean ``make signoff`` from commit 8d5bd64 (the ECO of e3), reproduced e3's partition exactly: setup -0.13368 ns on the same path, electrical passed. Trial e4 is the ECO of commit f6e5f1e on the same global route, so a clean build of that commit is expected to give e4's partition; that run has not been made.
+
+A whole ``signoff`` run of trial e4 (``-D core_variant=e4``, 4 threads, beside r13's run) passed 25 checks, ``slack``, ``electrical``, ``equiv``, ``gatesim`` and ``mutants`` among them, and failed two whose causes have not been read yet:
+
+* ``lvs``: 591,042 shapes of the database missing from the GDS and 49,814 opens. The trial's ``6_final.gds`` is 58.4 MB against 69.4 MB for r13's, so the variant's GDS is short; the variant was set up by copying r11's folders, and its merge may not have had what the base variant's has.
+* ``rtl``: 874 of 4,826 registers' next states and 346 of 1,476 macro inputs differ from the RTL, in ``u_filter`` and at the BIST inputs of ``u_uw``, far from the ECO's changes (two delay cells removed behind ``u_tx.ready_sample``, buffers resized), while ``equiv`` passed. The check took 2,787 s against 654 s in r13, on a loaded machine.
+
+Both must be understood, on a clean build of the ECO's commit, before that build's sign-off is trusted.

@@ -35,7 +35,7 @@ Figures are from run r11 unless the run column says otherwise. Flat timing is `m
 Run r11 is `make signoff` from a fresh clone of commit 07cd322 into an empty build folder (`NUM_CORES=8`, `SIGNOFF_CORES=6`). Its first pass asked `signoff` for `--record` and `--release` together, which it refuses, so the partition, its views and the chip were built but not judged in that pass; the clone was then moved to commit 0105ff5 (bench and test-script changes only, the partition's content hash unchanged) and `make signoff` run again in it. runs/r11_balanced_tree.rst has the details.
 
 * `psi_core`: SIGNOFF FAIL under the release bars, 26 checks passed. Slack fails on one path (-0.314 ns at the slow corner in `func` and `mbist`) and electrical on the slew at `A_MEN` of `u_hl2` (0.605 ns, limit 0.595 ns). The recorded run was stopped in its extra DRC rules and the chip's run at its start, once these had shown.
-* The routing stage's ECO has fixes for both since: capacitance and slew repaired with a 15% margin, the setup step over 20 paths of each endpoint below 0.5 ns, hold delay cells taken off paths that cannot pay for them where hold stays above its margin, and the design repair's new buffers made 4-drive. Rerouted from r11's global route with all four (trial e4, commit f6e5f1e), the partition passes `signoff`'s slack (setup +0.223 ns, hold +0.069 ns, 60 of 60 items) and electrical checks. A clean `make signoff` of that commit, and the release run after it, have not been made.
+* The routing stage's ECO has fixes for both since: capacitance and slew repaired with a 15% margin, the setup step over 20 paths of each endpoint below 0.5 ns, hold delay cells taken off paths that cannot pay for them where hold stays above its margin, and the design repair's new buffers made 4-drive. Rerouted from r11's global route with all four (trial e4, commit f6e5f1e), the partition passes `signoff`'s slack (setup +0.223 ns, hold +0.069 ns, 60 of 60 items) and electrical checks. A whole `signoff` run of the same trial variant failed `lvs` (its GDS is 11 MB short of a clean build's) and `rtl` (874 registers differ, far from the ECO's changes, while `equiv` passed); neither cause has been read yet (runs/r11_balanced_tree.rst). A clean `make signoff` of that commit, and the release run after it, have not been made.
 * `psi_chip`: not judged in r11. Run r09's chip passed every check but `levels`.
 * Project checks of r11: reset-x, scan-shift, sram-check, utilization, idle-power and mbist-timed pass. Flat timing meets insertion delay and skew and misses setup on the same path (-0.070 ns). The clock-gate check failed on an antenna diode on a clock net, which its rule now counts apart (it then passes on r11's database). Current density could not run, since the stopped sign-off runs left no IR files.
 * The locked limits are not applicable in a clone that stands alone, since `signoff` compares them only beside the project's own checkout. There, `signoff run --only lock` passes at this commit.
