@@ -45,6 +45,21 @@ def read_measures(path):
     return loads, clock, test_clock, data, ready
 
 
+def increasing(clock, slew, delay, edge):
+    # Below some load the driver of res_clk gives the same slew and delay at every load (r14's views:
+    # 0.001, 0.02 and 0.05 pF), and a Liberty index must increase. Of the rows with one slew the first
+    # is kept, and only where their delays agree within 1 ps, so that no differing row is dropped.
+    kept = []
+    for row in clock:
+        if kept and row[slew] <= kept[-1][slew]:
+            if row[slew] < kept[-1][slew] or abs(row[delay] - kept[-1][delay]) > 0.001:
+                raise Failed(f"res_clk {edge} slew {row[slew]:.5f} ns at {row[0]} pF does not increase "
+                             f"from {kept[-1][slew]:.5f} ns at {kept[-1][0]} pF, with another delay")
+            continue
+        kept.append(row)
+    return kept
+
+
 def pin_block(text, name):
     match = re.search(r'^(\s*)pin\("' + re.escape(name) + r'"\)\s*\{', text, re.M)
     if not match:
@@ -95,6 +110,9 @@ def main():
         # clock rows: load, fall delay, rise delay, fall slew, rise slew
         clock_fall_slews = [row[3] for row in clock]
         clock_rise_slews = [row[4] for row in clock]
+        # the slews index the tables against res_clk, so each must be larger than the one before
+        fall_rows = increasing(clock, 3, 1, "fall")
+        rise_rows = increasing(clock, 4, 2, "rise")
         templates = (
             "  lu_table_template(result_load) {\n"
             "    variable_1 : total_output_net_capacitance;\n"
@@ -103,12 +121,12 @@ def main():
             "  lu_table_template(result_clock_load) {\n"
             "    variable_1 : input_net_transition;\n"
             "    variable_2 : total_output_net_capacitance;\n"
-            f'    index_1("{values(clock_fall_slews)}");\n'
+            f'    index_1("{values(row[3] for row in fall_rows)}");\n'
             f'    index_2("{values(loads)}");\n'
             "  }\n"
             "  lu_table_template(result_clock) {\n"
             "    variable_1 : related_pin_transition;\n"
-            f'    index_1("{values(clock_rise_slews)}");\n'
+            f'    index_1("{values(row[4] for row in rise_rows)}");\n'
             "  }\n")
         anchor = text.find("  type (")
         if anchor < 0:
@@ -145,10 +163,10 @@ def main():
             old = re.sub(r"(timing\(\)\s*\{)", r'\1\n' + inner + '  when : "test_mode";\n' + inner +
                          "  sdf_cond : \"test_mode == 1'b1\";", old)
             # rows: load, rise arrival, fall arrival, rise slew, fall slew; clock row: fall arrival
-            rise = [[row[1] - clock_row[1] for row in rows] for clock_row in clock]
-            fall = [[row[2] - clock_row[1] for row in rows] for clock_row in clock]
-            rise_slew = [[row[3] for row in rows] for _ in clock]
-            fall_slew = [[row[4] for row in rows] for _ in clock]
+            rise = [[row[1] - clock_row[1] for row in rows] for clock_row in fall_rows]
+            fall = [[row[2] - clock_row[1] for row in rows] for clock_row in fall_rows]
+            rise_slew = [[row[3] for row in rows] for _ in fall_rows]
+            fall_slew = [[row[4] for row in rows] for _ in fall_rows]
             arc = timing("res_clk", "falling_edge", [
                 ("cell_rise", "result_clock_load", rise), ("rise_transition", "result_clock_load", rise_slew),
                 ("cell_fall", "result_clock_load", fall), ("fall_transition", "result_clock_load", fall_slew)],
@@ -164,8 +182,8 @@ def main():
         capture_min = min(row[5] for row in ready)
         setup = max(row[6] for row in ready)
         hold = max(row[7] for row in ready)
-        setup_rows = [[path_max + setup - capture_min + row[2] for row in clock]]
-        hold_rows = [[hold - path_min + capture_max - row[2] for row in clock]]
+        setup_rows = [[path_max + setup - capture_min + row[2] for row in rise_rows]]
+        hold_rows = [[hold - path_min + capture_max - row[2] for row in rise_rows]]
         start, end, indent = pin_block(text, "res_ready")
         inner = indent + "  "
         old = text[start:end]
