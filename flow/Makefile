@@ -29,8 +29,11 @@ psi_core-cts:
 psi_core-route:
 	$(PSI_CORE_ORFS) route
 
+# The flow's GDS merge depends on its phony KLayout check, so it would run at every call and write the
+# signed-off GDS again with new timestamps; -o keeps the check from remaking anything, and the merge then
+# runs only where the routed database or the cell layouts are newer than the merged GDS.
 psi_core-finish:
-	$(PSI_CORE_ORFS) finish
+	$(PSI_CORE_ORFS) -o check-klayout finish
 
 # the check reads the flow's settings from the environment that the flow exports
 PSI_CORE_CHECK_ODB ?= $(PSI_CORE_RESULTS)/3_3_place_gp.odb

@@ -10,9 +10,12 @@ shift
 mkdir -p "$(dirname "$stamp")"
 hash=$(cat "$@" | sha256sum | cut -d' ' -f1)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+    now=$(date +%s)
     for dir in ${KEEP_CLEAR:-}; do
         if [ -d "$dir" ]; then
-            find "$dir" -type f -exec touch {} +
+            # one date for all: files dated one by one come out in no set order, and a target dated
+            # before its prerequisite would be made again
+            find "$dir" -type f -exec touch -d "@$now" {} +
         fi
     done
     echo "keep_build: $stamp matches its inputs"
