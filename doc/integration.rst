@@ -32,6 +32,8 @@ pin                arc                                                          
 ``res_ready``      setup and hold against the rising ``res_clk`` edge at the pin              ``test_mode`` = 0
 =================  =========================================================================  =================
 
+The slews of ``res_clk`` at the seven loads index the tables against ``res_clk``. Below about 0.05 pF its driver gives the same slew and delay at every load, so rows of equal slew are written once, and ``result_arcs.py`` stops where rows of equal slew differ in delay by more than 1 ps, since a Liberty index must increase.
+
 The arcs that ``write_timing_model`` gives ``res_data`` are those of the scan outputs and hold with ``test_mode`` = 1 only. At the chip, ``flow/psi_chip/constraints/psi_chip_views.sdc`` defines ``res_clk_pin`` on the partition's ``res_clk`` pin and checks the outputs against the falling ``res_clk`` edge at the pad that the same edge of ``res_clk_pin`` makes, and ``psi_chip_views_shift.sdc`` states that ``res_valid`` is low in scan. Sign-off reads these with the chip's own constraints, while the flat timing reads the partition's clocks instead (``flow/flat``). The ``res_data`` arcs depend on the slew of ``res_clk`` at the partition's pin, which the top's load sets, so the delay between clock and data at the pins follows the top's routes as it does in the flat timing.
 
 The flow's SPEF is one extraction with the kit's nominal RC rules, and the flat timing over both levels (``make flat-timing``) reads it at both corners with each level's netlist written from its final database. Sign-off extracts each level again for each corner, with maximum RC at the slow corner and minimum RC at the fast one.
