@@ -206,7 +206,7 @@ mbist-timed:
 	scripts/mbist_timed.sh
 
 # hand-off views and reports of both levels, from the signed-off databases and the whole sign-off runs
-HANDOFF_RUN ?= r14
+HANDOFF_RUN ?= r15
 
 handoff:
 	HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_CORE_RESULTS=$(PSI_CORE_RESULTS) HANDOFF_CHIP_RESULTS=$(PSI_CHIP_RESULTS) \
