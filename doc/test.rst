@@ -142,7 +142,7 @@ Timed memory test
 * Icarus 13 ignores ``$setuphold`` and the SDF's timing checks. The SRAM macros' setup and hold are therefore checked by the bench's own monitor in each macro model (``tb/psi_sram_checks.sv``), with the largest setup and hold of each input group of each macro type in that corner's SDF (``flow/sdf/sram_limits.py``). A change of an input inside the window of a clock edge at which the check's condition holds is a violation. The standard cells' setup and hold are not evaluated in this run; static timing covers them at the same corners (``make flat-timing`` and sign-off).
 * The check fails when an instance with a module path is left without annotation, when the simulator reports an SDF error or warning, when a timing check or the SRAM monitor reports a violation, when a run does not finish in its time limit, or when the fault run does not report the faulty macros (``MBIST_FAIL`` 0x7F and ``MBIST_ADDR`` 347). It prints the annotated instance count and the core cycles of each run.
 
-Results of run r14 (``make signoff`` from a fresh clone of commit f03054d):
+Results of run r15 (``make signoff`` from a fresh clone of commit 8370ba6):
 
 ==========  ==============  ===================  ==============  ==============
 corner      run             annotated instances  core cycles     result
@@ -153,7 +153,7 @@ fast        ``mbist``       44,826, none left    62,223          pass
 fast        ``mbist_fault`` 44,826, none left    62,933          pass
 ==========  ==============  ===================  ==============  ==============
 
-No SRAM timing violation was reported in any run. Each run took 49 to 55 minutes on one thread, four runs side by side. Run r11 (commit 0105ff5's bench on the netlists of commit 07cd322) gave the same cycle counts with 44,827 instances annotated. The check was seen to fail on bad inputs, each a ``mbist`` run at the slow corner on r11's netlists: with the hold limits of the data inputs at three times the SDF's (``PSI_MBIST_TIMED_SRAM_LIMITS``), the monitor reported ``DIN`` of ``u_uw`` changing 1.17 ns after a clock edge and the run failed after 20 violations; with ``core_clk`` at 3.5 ns (``PSI_MBIST_TIMED_PERIOD_NS``) the monitor reported ``MEN`` setup violations and the bench failed. The bench and run r10's netlist compiled without SDF, where the inputs change at the clock edge, also ended with 20 violations at the first memory accesses. Before the bench's unknown check took each signal apart, every timed run failed at the first result clock edge, because Icarus 13 finds a concatenation of known wires unknown.
+No SRAM timing violation was reported in any run. Each run took 40 to 47 minutes on one thread, four runs side by side. Run r14 (commit f03054d) gave the same figures. Run r11 (commit 0105ff5's bench on the netlists of commit 07cd322) gave the same cycle counts with 44,827 instances annotated. The check was seen to fail on bad inputs, each a ``mbist`` run at the slow corner on r11's netlists: with the hold limits of the data inputs at three times the SDF's (``PSI_MBIST_TIMED_SRAM_LIMITS``), the monitor reported ``DIN`` of ``u_uw`` changing 1.17 ns after a clock edge and the run failed after 20 violations; with ``core_clk`` at 3.5 ns (``PSI_MBIST_TIMED_PERIOD_NS``) the monitor reported ``MEN`` setup violations and the bench failed. The bench and run r10's netlist compiled without SDF, where the inputs change at the clock edge, also ended with 20 violations at the first memory accesses. Before the bench's unknown check took each signal apart, every timed run failed at the first result clock edge, because Icarus 13 finds a concatenation of known wires unknown.
 
 Functional testbench
 --------------------

@@ -24,6 +24,7 @@ r10    5            GDS, sign-off stopped   met        0.00       met        0  
 r11    5            GDS, release bars       -0.314     -1.14      +0.070     0         0      see r11
 r13    5            GDS, partition slack    -0.134     -0.17      +0.069     0         0      see r11
 r14    5            GDS, release            +0.223     0.00       +0.069     0         0      see r14
+r15    5            GDS, release, hand-off  +0.223     0.00       +0.069     0         0      see r15
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
@@ -39,4 +40,5 @@ Records:
 * r09_idle_power.rst: clock gates on the event-driven registers, a tree of smaller buffers with its delay chains behind the gates, idle power from 25.49% to 5.21%, and the first clean ``make signoff``, whose partition missed setup on one path and the fanout limit on one clock buffer.
 * r10_clock_balance.rst: the clean build of r09's fixes, whose partition missed the capacitance limit at one memory capture flip-flop, and the clock-tree trials on its placement that led to the balance step after the tree.
 * r11_balanced_tree.rst: the balanced tree through a whole build, insertion delay 3.298 ns and skew 0.425 ns over both levels, the timed memory test passing at both corners, and the partition's misses on one setup path and one macro pin's slew.
-* r14_release.rst: release 1.0, the clean ``make signoff`` of the routing ECO of trial e4 with both levels signed off, recorded and under the release bars, every project check passing, and the hand-off after a fix to the views' clock-slew indices.
+* r14_release.rst: the first clean ``make signoff`` of the routing ECO of trial e4 with both levels signed off, recorded and under the release bars, every project check passing, and the hand-off after a fix to the views' clock-slew indices.
+* r15_release.rst: release 1.0, ``make signoff``, ``make release`` and ``make handoff`` in one go from a fresh clone of commit 8370ba6, each passing, with r14's figures; the kit's density deck on the whole chip by hand.

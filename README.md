@@ -2,44 +2,44 @@
 
 Cobh-PSI is the phase-shift interferometric defect detector of an EUV mask-blank flatness inspector, built as a full chip in IHP SG13G2. It takes four-step interferogram pixels at 100 MHz, extracts wrapped phase and modulation by CORDIC, scores each pixel, unwraps the phase into an 18-bit height, removes each line's tilt, runs a separable 5-by-5 matched filter and sends local peaks above a threshold as 48-bit defect records. The core runs at 115 MHz at the slow corner (1.08 V, 125 C) with one pixel per core cycle, seven SRAMs and a 64-pad ring. The partition `psi_core` holds all logic, and the chip `psi_chip` holds the pads around it.
 
-![psi_chip, run r14: the 64 pads and the seal ring around the partition, whose seven SRAMs line its north, south and east edges](doc/images/psi_chip.png)
+![psi_chip, run r15: the 64 pads and the seal ring around the partition, whose seven SRAMs line its north, south and east edges](doc/images/psi_chip.png)
 
-The RTL is frozen but for the clock gates that the idle-power target called for (run r09), and the partition's outline is fixed at 52% utilization (1686.24 by 1685.88 um, die 2,490 um square). Run r14, `make signoff` from a fresh clone of commit f03054d into an empty build folder, signs off both levels (`SIGNOFF PASS` for `psi_core` and `psi_chip`, recorded and under the release bars) with every project check passing: over both levels the core clock's insertion delay is 3.298 ns and its skew 0.422 ns at the slow corner, idle power is 4.79% of full load, and the memory test passes at both corners on the routed netlists with delays annotated. The partition's views were written again and the chip rebuilt and signed off again at commit 6cb1d37, whose one change makes the views' clock-slew indices increase, after `make handoff` had refused the first views (runs/r14_release.rst). This is release 1.0: its figures are those of r14.
+The RTL is frozen but for the clock gates that the idle-power target called for (run r09), and the partition's outline is fixed at 52% utilization (1686.24 by 1685.88 um, die 2,490 um square). This is release 1.0, run r15: `make signoff`, `make release` and `make handoff` one after the other from a fresh clone of commit 8370ba6 into an empty build folder, each ending with status 0. Both levels are signed off (`SIGNOFF PASS` for `psi_core` and `psi_chip`, recorded and under the release bars, with the locked limits compared), every project check passes, and the hand-off's views were all read back without error. Over both levels the core clock's insertion delay is 3.298 ns and its skew 0.422 ns at the slow corner, idle power is 4.79% of full load, and the memory test passes at both corners on the routed netlists with delays annotated. No target of the requirements is missed in r15 and `signoff/pending` is empty; what was not run is listed under Sign-off state.
 
 ## Targets
 
-Figures are from run r14 unless the run column says otherwise. Partition and chip figures are `signoff`'s; flat timing is `make flat-timing` over the routed netlists and parasitics of both levels.
+Figures are from run r15 (commit 8370ba6) unless the run column says otherwise; every figure of r15 equals that of r14, the clean build of the same design and flow inputs. Partition and chip figures are `signoff`'s; flat timing is `make flat-timing` over the routed netlists and parasitics of both levels.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, every mode | 8.695 ns at the slow corner, slack >= 0, 0.3 ns setup and 50 ps hold uncertainty | partition: setup +0.223 ns at the slow corner in `func` and `mbist` (`u_tx.ready_sample` to `u_tx.offer_byte[2]`), +1.339 ns at the fast corner, hold +0.069 ns (`shift`, fast corner). Flat: setup +0.383 ns slow, +0.905 ns fast, hold +0.103 ns slow, +0.071 ns fast | r14 |
-| core clock insertion delay | at most 3.5 ns from the pad | 3.298 ns slow, 1.421 ns fast (flat) | r14 |
-| core clock skew | at most 0.6 ns | 0.422 ns slow, 0.185 ns fast over the flip-flops of both levels (flat) | r14 |
-| clock-pin slew | at most 150 ps at the typical corner | 75.0 ps worst over the partition's clock pins (`signoff` clocks) | r14 |
-| pixel port | 100 MHz, data valid 5.0 ns before to 1.5 ns after `pix_clk` | met in flat timing and at the chip (least input hold +0.165 ns, `pix_packet`, slow corner) | r14 |
-| result port | outputs within 1.5 ns of the falling `res_clk` edge into 8 pF, ready settles 8.0 ns after the rising edge | window met by 0.633 ns slow and 0.905 ns fast (flat); at the chip output setup +1.012 ns, output hold +0.818 ns, `res_ready` setup +0.812 ns | r14 |
-| SRAM paths | only buffers between macro pins and flip-flops, at least 0.5 ns of setup slack | only buffers and delay cells; least read slack 1.613 ns (`u_pm1`), write slack at least 5.758 ns | r14 |
-| memory test | at-speed March C- over all seven SRAMs, timed at both corners, passing on the routed netlist | `mbist` and `mbist_fault` pass on the routed netlists of both levels with SDF at the slow and the fast corner, 44,826 instances annotated, no SRAM setup or hold violation (`make mbist-timed`, Cobh-PSI production test, Timed memory test); the standard cells' timing checks are left to static timing, since Icarus ignores them | r14 |
-| scan | 8 chains within 5% of each other | 669 and 670 flip-flops (spread 0.15%); a flush through all eight passes on the routed netlist; port skew in `shift` 0.893 ns (limit 1.2) | r14 |
-| throughput | one pixel per core cycle (goal 995 per 1,000) | 999 pixels per 1,000 cycles, 0 dropped | r14, bench `stress` |
-| record latency | four line periods plus 64 core cycles | 2.62 core cycles of margin on the tightest record | r14, bench `workload` |
-| idle power | at most 15% of full load | 4.79% (2.015 mW idle, 42.086 mW under load, standard cells at the typical corner, routed partition); 4.82% at the slow corner | r14 |
-| static IR drop | 2.0% in the partition, 1.0% at the top, within the DC current limits | partition 0.034% (0.41 mV); chip 0.152% (1.83 mV, 41.1 mW in all); the worst supply segment at 7.98% of its DC limit in the partition and 29.33% in the chip | r14 |
-| size | about 31,000 cells | 37,714 logic cells at `FILTER_TAPS` = 5, 48,223 synthesized (Cobh-PSI plan, Size, splits them by unit) | r14 |
-| utilization | 52%, square within 10% | 51.9% after placement on 1686.24 by 1685.88 um, 53.5% after routing | r14 |
-| die area | partition at most 2,842,800 um2, chip at most 6,200,101 um2 | 2,842,798 um2 and 6,200,100 um2 (`signoff` goals) | r14 |
-| coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 99.1% branches, 27 of 30 and 19 of 20 (r14). Bench of commit d4dfa85: seed 1 28 and 18, seed 2 26 and 17, seed 3 25 and 20 (seed 3 below the bar, see runs/r09_idle_power.rst) | r14, r09 |
+| core clock, every mode | 8.695 ns at the slow corner, slack >= 0, 0.3 ns setup and 50 ps hold uncertainty | partition: setup +0.223 ns at the slow corner in `func` and `mbist` (`u_tx.ready_sample` to `u_tx.offer_byte[2]`), +1.339 ns at the fast corner, hold +0.069 ns (`shift`, fast corner). Flat: setup +0.383 ns slow, +0.905 ns fast, hold +0.103 ns slow, +0.071 ns fast | r15 |
+| core clock insertion delay | at most 3.5 ns from the pad | 3.298 ns slow, 1.421 ns fast (flat) | r15 |
+| core clock skew | at most 0.6 ns | 0.422 ns slow, 0.185 ns fast over the flip-flops of both levels (flat) | r15 |
+| clock-pin slew | at most 150 ps at the typical corner | 75.0 ps worst over the partition's clock pins (`signoff` clocks) | r15 |
+| pixel port | 100 MHz, data valid 5.0 ns before to 1.5 ns after `pix_clk` | met in flat timing and at the chip (least input hold +0.165 ns, `pix_packet`, slow corner) | r15 |
+| result port | outputs within 1.5 ns of the falling `res_clk` edge into 8 pF, ready settles 8.0 ns after the rising edge | window met by 0.633 ns slow and 0.905 ns fast (flat); at the chip output setup +1.012 ns, output hold +0.818 ns, `res_ready` setup +0.812 ns | r15 |
+| SRAM paths | only buffers between macro pins and flip-flops, at least 0.5 ns of setup slack | only buffers and delay cells; least read slack 1.613 ns (`u_pm1`), write slack at least 5.758 ns | r15 |
+| memory test | at-speed March C- over all seven SRAMs, timed at both corners, passing on the routed netlist | `mbist` and `mbist_fault` pass on the routed netlists of both levels with SDF at the slow and the fast corner, 44,826 instances annotated, no SRAM setup or hold violation (`make mbist-timed`, Cobh-PSI production test, Timed memory test); the standard cells' timing checks are left to static timing, since Icarus ignores them | r15 |
+| scan | 8 chains within 5% of each other | 669 and 670 flip-flops (spread 0.15%); a flush through all eight passes on the routed netlist; port skew in `shift` 0.893 ns (limit 1.2) | r15 |
+| throughput | one pixel per core cycle (goal 995 per 1,000) | 999 pixels per 1,000 cycles, 0 dropped | r15, bench `stress` |
+| record latency | four line periods plus 64 core cycles | 2.62 core cycles of margin on the tightest record | r15, bench `workload` |
+| idle power | at most 15% of full load | 4.79% (2.015 mW idle, 42.086 mW under load, standard cells at the typical corner, routed partition); 4.82% at the slow corner | r15 |
+| static IR drop | 2.0% in the partition, 1.0% at the top, within the DC current limits | partition 0.034% (0.41 mV); chip 0.152% (1.83 mV, 41.1 mW in all); the worst supply segment at 7.98% of its DC limit in the partition and 29.33% in the chip | r15 |
+| size | about 31,000 cells | 37,714 logic cells at `FILTER_TAPS` = 5, 48,223 synthesized (Cobh-PSI plan, Size, splits them by unit) | r15 |
+| utilization | 52%, square within 10% | 51.9% after placement on 1686.24 by 1685.88 um, 53.5% after routing | r15 |
+| die area | partition at most 2,842,800 um2, chip at most 6,200,101 um2 | 2,842,798 um2 and 6,200,100 um2 (`signoff` goals) | r15 |
+| coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines, 99.1% branches, 27 of 30 and 19 of 20 (r15). Bench of commit d4dfa85: seed 1 28 and 18, seed 2 26 and 17, seed 3 25 and 20 (seed 3 below the bar, see runs/r09_idle_power.rst) | r15, r09 |
 
 ## Sign-off state
 
-Release 1.0 is run r14. `make signoff NUM_CORES=8 SIGNOFF_CORES=12` ran from a fresh clone of commit f03054d into an empty build folder, with no stage patched by hand, and ended with status 0 after 200 minutes. runs/r14_release.rst has the details.
+Release 1.0 is run r15 at commit 8370ba6 (runs/r15_release.rst). In a fresh clone with an empty build folder, with no stage patched or repeated by hand:
 
-* `psi_core`: `SIGNOFF PASS` recorded (28 checks passed; `lock` not applicable in a clone without the locked limits beside it) and `SIGNOFF PASS` under the release bars (30 passed, `lock` and `record` among them). The partition is as `make signoff` built it at f03054d.
-* `psi_chip`: `SIGNOFF PASS` recorded (29 passed) and under the release bars (31 passed) at f03054d. `make handoff` then failed its read-back: the partition's slow view repeated one `res_clk` slew in a table index (OpenSTA warning STA-1178). Commit 6cb1d37 fixes the views' generator, and commit f45d5a3 keeps the flow from merging the signed-off partition GDS again when nothing in it changed. In the same clone, moved to f45d5a3, `make chip` wrote the views again and rebuilt the chip, whose netlist, DEF and database came out with the checksums of the first pass, and the chip's sign-off ran again: `SIGNOFF PASS` recorded (30 passed, `lock` compared since the locked limits stood beside the clone by then) and `SIGNOFF PASS` under the release bars (31 passed), with the same figures as the first pass.
-* Project checks of r14 (run by `make signoff` at f03054d): reset-x, scan-shift, sram-check, utilization, flat-timing, idle-power, clock-gates, current-density and mbist-timed pass. They read the first pass's netlists, databases and parasitics of both levels, not the views. The second pass rebuilt the chip with the same netlist, DEF and database checksums; its SPEF and GDS, which carry their time of writing, were not compared byte for byte.
-* `make handoff HANDOFF_RUN=r14` at f45d5a3: passed, 155 files (13 of the chip, 12 of the partition, 130 reports) with their checksums, run and commit in the manifest, and 23 read-back sessions without a refused warning. The manifest marks the tree dirty, since the clone's `runs/signoff.csv` (written by the recorded runs) and layout pictures differed from the commit; both are committed since.
-* The locked limits are not applicable in a clone that stands alone, since `signoff` compares them only beside the project's own checkout. The release runs of r14 had them beside the clone and `lock` passed.
-* Not run: a whole `make signoff` from commit f45d5a3 (the partition's inputs are unchanged since f03054d, so its content hash matched and only the views and the chip were built again); the kit's extra DRC rules under the release bars, which `signoff` does not run for a release of over 10,000 cells (they ran and passed in the recorded run of the partition); density in the partition's DRC (`signoff` notes it as not checked; the chip's DRC checked density); the standard cells' timing checks in the timed memory test (Icarus ignores them).
+* `make signoff NUM_CORES=8 SIGNOFF_CORES=12`: status 0 after 185 minutes. `psi_core` `SIGNOFF PASS` recorded (29 passed, `lock` among them) and `psi_chip` `SIGNOFF PASS` recorded (30 passed). The project checks reset-x, scan-shift, sram-check, utilization, flat-timing, idle-power, clock-gates, current-density and mbist-timed all passed on r15's own netlists, databases and parasitics.
+* `make release SIGNOFF_CORES=12`: status 0. `psi_core` `SIGNOFF PASS` under the release bars (30 passed) and `psi_chip` `SIGNOFF PASS` (31 passed), `record` comparing the recorded figures.
+* `make handoff HANDOFF_RUN=r15`: status 0, 155 files (13 of the chip, 12 of the partition, 130 reports) with their checksums, run and commit in the manifest, the tree clean, and 23 read-back sessions without a refused warning.
+* Run r14 (commit f03054d, then f45d5a3) had signed off the same design first, but needed a second pass for the views and the chip after `make handoff` refused the first views (runs/r14_release.rst). r15's figures equal r14's.
+* Not run: the kit's extra DRC rules under the release bars, which `signoff` does not run for a release of over 10,000 cells (they ran and passed in the recorded run of the partition); density in the partition's DRC (`signoff` notes it as not checked, and its chip DRC reads the partition as a black box). The kit's density deck was run once by hand on r15's whole chip GDS, partition included, with no marker (runs/r15_release.rst); it is not part of `make signoff`. The standard cells' timing checks in the timed memory test are not evaluated (Icarus ignores them; static timing covers them). Mutants of bench seed 3 stay at 25 of 30, below the bar (runs/r09_idle_power.rst); the release ran the default seed.
+* The locked limits are compared only where they stand beside the checkout; in a clone alone `lock` is not applicable. r15 had them beside its clone.
 
 ## Building and testing
 
@@ -47,13 +47,13 @@ The project needs the installed `signoff` command (the sign-off of every level; 
 
 The test command is `make ci`, which `.ci/run` runs. It checks the reference model and that `tests/cases` equal what `model/gen_cases.py` generates, runs `signoff` for lock, design and bench at both levels and for coverage and mutants on `psi_core`, runs the four-state reset simulation, takes `psi_core` through global placement, holds the placed design to the floorplan and scan targets and the SRAM paths to their structure, and runs `signoff --early` on both levels. It took 7 minutes from a clean clone on a 15-core machine.
 
-`make signoff` builds everything from a clean checkout and judges it: the partition to GDS (`make final`, 39 minutes on 8 threads in r09, with the hold, setup and design ECO and the result domain's test clock ECO after detailed routing), its views with their result-port arcs (`make views`), the chip to its sealed and filled GDS (`make chip`, 5 minutes), `signoff` on both levels with `--record` (115 and 29 minutes on 6 threads in r09), and then the project's checks below. The timed memory test (`make mbist-timed`, about 50 minutes on four threads) runs beside the sign-off runs. In r14 it took 200 minutes (`NUM_CORES=8`, `SIGNOFF_CORES=12`): 53 minutes to build both levels, 112 and 25 minutes of sign-off, and the project checks after them. Each step runs even where one before it failed, and the target fails if any did. `make release` then applies the release bars to both levels, each in a folder of its own; `signoff` compares a release with the recorded figures, so it cannot be combined with `--record` in one run. `make handoff` collects the hand-off views (doc/integration.rst). `make pads-doc` and `make images` write the pad list, the bond diagram and the layout pictures in `doc/`. Build results go to `build/`, which may be a link to a cache folder. A flow variant is built again from scratch when the content of its inputs changes (`scripts/keep_build.sh`).
+`make signoff` builds everything from a clean checkout and judges it: the partition to GDS (`make final`, 39 minutes on 8 threads in r09, with the hold, setup and design ECO and the result domain's test clock ECO after detailed routing), its views with their result-port arcs (`make views`), the chip to its sealed and filled GDS (`make chip`, 5 minutes), `signoff` on both levels with `--record` (115 and 29 minutes on 6 threads in r09), and then the project's checks below. The timed memory test (`make mbist-timed`, about 50 minutes on four threads) runs beside the sign-off runs. In r15 it took 185 minutes (`NUM_CORES=8`, `SIGNOFF_CORES=12`): 55 minutes to build both levels, 97 and 25 minutes of sign-off, and the project checks after them; `make release` took 39 minutes and `make handoff` 81 seconds. Each step runs even where one before it failed, and the target fails if any did. `make release` then applies the release bars to both levels, each in a folder of its own; `signoff` compares a release with the recorded figures, so it cannot be combined with `--record` in one run. `make handoff` collects the hand-off views (doc/integration.rst). `make pads-doc` and `make images` write the pad list, the bond diagram and the layout pictures in `doc/`. Build results go to `build/`, which may be a link to a cache folder. A flow variant is built again from scratch when the content of its inputs changes (`scripts/keep_build.sh`).
 
 ## Project checks
 
 These checks are the project's own and stand beside `signoff`. Each was seen to fail once on a bad input.
 
-| check | make target | what it holds | r11 | bad input that made it fail |
+| check | make target | what it holds | r15 | bad input that made it fail |
 |---|---|---|---|---|
 | `model/test_model.py` | `model` | the model against 34 hand-computed cases | pass | a copy of the model with a CORDIC sign and the spacing compare changed |
 | `model/gen_cases.py --check` | `cases-check` | `tests/cases` equal what the model generates | pass | one changed byte, and an extra file |
