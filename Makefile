@@ -9,7 +9,7 @@ SRAM_SLACK_NS ?= 0.5
 SRAM_CHECK_STAGE ?= 4_cts
 CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl flow/psi_core/*.mk flow/psi_core/constraints/*.sdc))
 
-.PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
+.PHONY: ci model cases cases-check cases-eco1 cases-check-eco1 eco1-sources bench-eco1 bench early-core early-chip floorplan-check sram-structure sram-check \
   reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff release handoff clock-gates mbist-timed clean
 
 # reference model and its cases
@@ -22,10 +22,27 @@ cases:
 cases-check:
 	python3 model/gen_cases.py --check tests/cases
 
+# release 1.1 cases, in a folder of their own beside release 1.0's
+cases-eco1:
+	python3 model/gen_cases.py --release 1.1 --out tests/cases/release_1_1
+
+cases-check-eco1:
+	python3 model/gen_cases.py --release 1.1 --check tests/cases/release_1_1
+
 # bench, coverage and mutants on the RTL
 bench:
 	signoff run signoff/psi_chip.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/psi_chip.bench
 	signoff run signoff/psi_core.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/psi_core.bench
+
+# release 1.1 sources: the frozen rtl and tb with the ECO's patches, and its bench on them
+ECO1_SOURCES = build/eco1/src
+
+eco1-sources:
+	scripts/eco1_sources.sh $(ECO1_SOURCES)
+
+bench-eco1: eco1-sources
+	signoff run signoff/psi_chip_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/psi_chip_eco1.bench
+	signoff run signoff/psi_core_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/psi_core_eco1.bench
 
 # partition through global placement
 CORE_STAMP = $(PSI_CORE_WORK)/.inputs-$(PSI_CORE_VARIANT).sha256
@@ -70,7 +87,7 @@ sram-check:
 reset-x:
 	scripts/check_reset_x.sh rtl build/reset_x/sim
 
-ci: model cases-check bench reset-x floorplan-check sram-structure early-core early-chip
+ci: model cases-check cases-check-eco1 bench bench-eco1 reset-x floorplan-check sram-structure early-core early-chip
 
 # full build and sign-off, outside CI
 cts: keep-core

@@ -87,7 +87,7 @@ address    name                     access  reset       function
 0x07       ``SUPPRESSED_PEAKS``     R/W     0           peaks removed by the spacing rule, saturating, any write clears
 0x08       ``LINE_COUNT``           R       0           lines received in the current frame, saturating
 0x09       ``FRAME_COUNT``          R       0           frames started, wrapping
-0x10       ``THRESHOLD``            R/W     0x0100      defect threshold, signed, double-buffered
+0x10       ``THRESHOLD``            R/W     0x0100      least amplitude of a defect peak, signed, double-buffered
 0x11       ``MOD_MIN``              R/W     0x0010      least modulation of a usable pixel, bits 9:0, double-buffered
 0x12       ``AMP_SHIFT``            R/W     0x0008      right shift of the horizontal filter sum, bits 3:0, double-buffered
 0x13       ``TILT_MODE``            R/W     0           bit 0: 0 removes the line fit, 1 removes the line mean only, double-buffered
@@ -132,6 +132,11 @@ Double-buffered registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write goes to a shadow copy. Each unit loads the shadow copy when the first pixel of the next line received from the port reaches it, so every line is processed with one setting. The first pixel takes about 40 core cycles to pass from the pins to the last unit, so a write received in that time may reach the later units of the line that has just started. Settings are therefore written in the line blanking, or after the first 64 core cycles of a line. The passes after a frame end load nothing, so the last lines of a frame use the setting of the frame's last received line. A setting for the next frame may therefore be written while those passes run.
+
+Threshold
+~~~~~~~~~
+
+A pixel can be a defect peak only when its amplitude ``a(x)`` is at least the line's ``THRESHOLD`` (``a(x) >= THRESHOLD``, signed), which is the rule of release 1.1. Release 1.0 required ``a(x) > THRESHOLD``, so a pixel at exactly ``THRESHOLD`` gave no record and was not counted in ``SUPPRESSED_PEAKS``. The rest of the peak rule is in the Cobh-PSI plan, Peaks and spacing. Nothing else at the ports or in the registers differs between the releases.
 
 Result port
 -----------

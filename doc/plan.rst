@@ -1,7 +1,7 @@
 Cobh-PSI plan
 =============
 
-Cobh-PSI turns four-step phase-shifted interferogram pixels into defect records for an EUV mask-blank flatness inspector. Each pixel carries four 8-bit samples taken 90 degrees apart. The chip extracts wrapped phase and modulation, scores each pixel, unwraps the phase into an 18-bit height, removes each line's tilt, runs a separable 5-by-``FILTER_TAPS`` matched filter and sends the local peaks above a threshold as 48-bit records. It takes one pixel per core cycle at 115 MHz at the slow corner (1.08 V, 125 C) in IHP SG13G2.
+Cobh-PSI turns four-step phase-shifted interferogram pixels into defect records for an EUV mask-blank flatness inspector. Each pixel carries four 8-bit samples taken 90 degrees apart. The chip extracts wrapped phase and modulation, scores each pixel, unwraps the phase into an 18-bit height, removes each line's tilt, runs a separable 5-by-``FILTER_TAPS`` matched filter and sends the local peaks at or above a threshold as 48-bit records. It takes one pixel per core cycle at 115 MHz at the slow corner (1.08 V, 125 C) in IHP SG13G2.
 
 This document is the specification. The ports, registers, packets and records are in Cobh-PSI interface, and the targets in Cobh-PSI requirements, Targets.
 
@@ -126,7 +126,7 @@ For centre line c, ``v(x) = sum over j = 0..4 of VCOEF[j] * r[c - 2 + j](x)`` wi
 Peaks and spacing
 ~~~~~~~~~~~~~~~~~
 
-Pixel x is a peak when ``a(x) > THRESHOLD``, ``a(x) > a(x-1)`` and ``a(x) >= a(x+1)``, with ``a(-1) = a(1024) = -32768``. Peaks are taken in pixel order within a line. The first becomes the candidate. A later peak within 11 pixels of the candidate replaces it if its amplitude is larger, and is dropped otherwise. Either way one peak is suppressed and counted. The candidate is kept once 11 further pixels have passed without a replacement, or when the line ends. A kept peak becomes a defect record, whose ``suppressed`` field counts the peaks suppressed in the line since the previous kept peak. Kept peaks of one line are therefore at least 12 pixels apart, and each is the largest peak within 11 pixels after it. The spacing bounds the record rate at one per 12 pixels, which the result port sustains, and the hold takes the place of a queue wait in the latency budget.
+Pixel x is a peak when ``a(x) >= THRESHOLD``, ``a(x) > a(x-1)`` and ``a(x) >= a(x+1)``, with ``a(-1) = a(1024) = -32768``. Release 1.0 used ``a(x) > THRESHOLD``, so a pixel at exactly the threshold was no peak there. Peaks are taken in pixel order within a line. The first becomes the candidate. A later peak within 11 pixels of the candidate replaces it if its amplitude is larger, and is dropped otherwise. Either way one peak is suppressed and counted. The candidate is kept once 11 further pixels have passed without a replacement, or when the line ends. A kept peak becomes a defect record, whose ``suppressed`` field counts the peaks suppressed in the line since the previous kept peak. Kept peaks of one line are therefore at least 12 pixels apart, and each is the largest peak within 11 pixels after it. The spacing bounds the record rate at one per 12 pixels, which the result port sustains, and the hold takes the place of a queue wait in the latency budget.
 
 Pipeline
 --------
@@ -256,3 +256,12 @@ Power
 ~~~~~
 
 The partition's grid has Metal1 followpins, horizontal Metal5 straps across the core that cross the Metal4 supply pins of the four unturned macros, and vertical TopMetal1 straps that are its supply pins. Over the turned east column the TopMetal1 straps are denser (20 um pitch, with straps over the ``VDD!`` stripes by the pin edge), and a macro grid adds stacked vias from them down to the macros' horizontal Metal4 pins. A separate macro grid with straps of its own would cut the core grid's straps over the column, and the partition has no higher layer to join them again. The top has a core ring on TopMetal1 and TopMetal2 joined to the four ``VDD`` and four ``VSS`` pads, and TopMetal2 straps onto the partition's TopMetal1 pins. Signals use Metal1 to Metal5. The static IR-drop limit of 3% is shared as 2.0% in the partition and 1.0% at the top.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the signed-off release 1.0. It changes one rule, the threshold compare of Peaks and spacing, from ``a(x) > THRESHOLD`` to ``a(x) >= THRESHOLD``. Everything else is unchanged, including the ``THRESHOLD`` register, its load at pixel 0 of a received line, the spacing rule, the record format, the latency and the throughput.
+
+A pixel at exactly the threshold is therefore a peak like any other in release 1.1, while release 1.0 ignored it. It leaves a record when the spacing rule keeps it, and is otherwise counted in ``SUPPRESSED_PEAKS`` and in the ``suppressed`` field of the kept record.
+
+The reference model takes the release as an option. The cases whose records or replies differ between the releases (dense and gating) have release 1.1 copies, and the release 1.1 config case ends with a frame of peaks exactly at the threshold and one below it. These lie at pixel 0 with the threshold written just before the line, at pixel 1023 and mid-line with another value written during the line, and within 11 pixels of a larger peak.

@@ -838,6 +838,141 @@ def case_gating():
 CASES["gating"] = case_gating
 
 
+# release 1.1
+# A pixel at exactly THRESHOLD is a peak from release 1.1 on. The release's own cases are those of
+# release 1.0 whose records or replies change, and the config case gains a frame of peaks at and
+# one below the threshold.
+
+RELEASE_FOLDERS = {"1.1": "release_1_1"}
+
+
+def frame_amplitudes(lines, settings):
+    pairs = [[m.pixel_phase(word) for word in words] for words in lines]
+    phase = [[p for p, q in row] for row in pairs]
+    modulation = [[q for p, q in row] for row in pairs]
+    last = len(lines) - 1
+    heights = []
+    scores = []
+    residuals = []
+    for line in range(len(lines)):
+        score = m.quality_line(phase[max(line - 1, 0)], phase[line], phase[min(line + 1, last)],
+                               modulation[line], settings.mod_min)
+        previous = (heights[-1], scores[-1]) if line else None
+        heights.append(m.unwrap_line(phase[line], score, previous))
+        scores.append(score)
+        residuals.append(m.tilt_line(heights[-1], settings.tilt_mode))
+    amplitudes = []
+    for line in range(len(lines)):
+        rows = [residuals[m.clamp(line - 2 + j, 0, last)] for j in range(5)]
+        amplitudes.append(m.filter_line(rows, settings.vcoef_signed(), settings.hcoef_signed(),
+                                        settings.amp_shift))
+    return amplitudes
+
+
+def is_peak(amplitude, x):
+    left = amplitude[x - 1] if x > 0 else -32768
+    right = amplitude[x + 1] if x < m.LAST_PIXEL else -32768
+    return amplitude[x] > left and amplitude[x] >= right
+
+
+# peaks at and one below the threshold
+# Line c is detected with the THRESHOLD written before received line c + 4, here the amplitude of its
+# target peak, plus 1 where the second field is 1. A write in the middle of line c + 4 must not reach
+# line c, so where the third field is set it is a value that would turn the outcome around.
+THRESHOLD_TARGETS = {
+    1: (0, 0, None),
+    2: (0, 1, None),
+    5: (m.LAST_PIXEL, 0, 0x7FFF),
+    6: (m.LAST_PIXEL, 1, 0x0000),
+    9: (709, 0, None),
+    10: (400, 0, None),
+    11: (520, 0, 0x7FFF),
+    12: (520, 1, 0x0000),
+}
+THRESHOLD_LINES = 17
+
+
+def threshold_frame(stim):
+    blank = 100
+    bumps = [Bump(1, 0, 2600), Bump(3, 0, 2400), Bump(5, m.LAST_PIXEL, 2600), Bump(7, m.LAST_PIXEL, 2400),
+             Bump(9, 400, 2600), Bump(9, 408, 3000), Bump(9, 700, 3000), Bump(9, 709, 2500),
+             Bump(11, 520, 2500)]
+    scene = Scene(3434, base=14000, bumps=bumps)
+    lines = [scene.line(i) for i in range(THRESHOLD_LINES)]
+    amplitudes = frame_amplitudes(lines, m.Settings(FILTER_TAPS))
+
+    thresholds = {}
+    for line, (pixel, below, decoy) in THRESHOLD_TARGETS.items():
+        assert is_peak(amplitudes[line], pixel), (line, pixel)
+        thresholds[line] = amplitudes[line][pixel] + below
+    stim.threshold_peaks = [(line, pixel, not below)
+                            for line, (pixel, below, decoy) in sorted(THRESHOLD_TARGETS.items())]
+
+    # reset settings, which the amplitudes above assume
+    for addr, value in ((m.ADDR_MOD_MIN, 0x0010), (m.ADDR_AMP_SHIFT, 0x0008), (m.ADDR_TILT_MODE, 0)):
+        stim.write(addr, value)
+    for j, value in enumerate(m.VCOEF_RESET):
+        stim.write(m.ADDR_VCOEF + j, value)
+    for i, value in enumerate(m.default_hcoef(FILTER_TAPS)):
+        stim.write(m.ADDR_HCOEF + i, value)
+    stim.write(m.ADDR_THRESHOLD, 0x7FFF)
+    stim.idle(40)
+
+    starts = []
+    last = THRESHOLD_LINES - 1
+    for received, words in enumerate(lines):
+        target = THRESHOLD_TARGETS.get(received - 4)
+        inside = None
+        if target and target[2] is not None:
+            inside = {300: lambda s, value=target[2]: s.write(m.ADDR_THRESHOLD, value)}
+        starts.append(stim.line(words, inside))
+        if received == last:
+            stim.idle(3)
+            stim.control(m.CONTROL_FRAME_END)
+            break
+        stim.idle(20)
+        stim.write(m.ADDR_THRESHOLD, thresholds.get(received - 3, 0x7FFF) & 0xFFFF)
+        stim.idle_until(starts[-1] + m.LINE_PIXELS + 1 + blank)
+    flush_idle(stim, starts)
+    stim.reads((m.ADDR_SUPPRESSED_PEAKS, m.ADDR_FRAME_COUNT))
+    stim.idle(100)
+
+
+def case_config_threshold():
+    stim, pix_period = case_config()
+    threshold_frame(stim)
+    return stim, pix_period
+
+
+RELEASE_CASES = {
+    "1.0": CASES,
+    "1.1": {"config": case_config_threshold, "dense": case_dense, "gating": case_gating},
+}
+
+
+# a target one below THRESHOLD gives no record, and one at THRESHOLD that gives a record in release 1.1
+# gives none in release 1.0
+def threshold_marks(name, stim, chip, pix_period):
+    older = m.run_model(stim.words, FILTER_TAPS, pix_period, "1.0")
+    frame = chip.frame_count & 7
+    places = set((r.word >> 22) & 0x1FFFFFF for r in chip.result_records())
+    older_places = set((r.word >> 22) & 0x1FFFFFF for r in older.result_records())
+    marks = []
+    problems = []
+    for line, pixel, at in stim.threshold_peaks:
+        place = (frame << 22) | (line << 10) | pixel
+        kept = place in places
+        where = "%s: peak %s THRESHOLD at line %d pixel %d" % (name, "at" if at else "one below", line, pixel)
+        if not at and kept:
+            problems.append(where + " gives a record")
+        if at and kept and place in older_places:
+            problems.append(where + " gives a record in release 1.0 too")
+        marks.append((at << 29) | (kept << 28) | place)
+    if not any(mark >> 28 & 1 for mark in marks):
+        problems.append("%s: no peak at THRESHOLD gives a record" % name)
+    return marks, problems
+
+
 # output
 
 def hex_file(path, width, entries):
@@ -849,10 +984,10 @@ def hex_file(path, width, entries):
             handle.write("%0*x\n" % (digits, entry))
 
 
-def model_case(name, stim, pix_period):
-    nominal = m.run_model(stim.words, FILTER_TAPS, pix_period)
+def model_case(name, stim, pix_period, release):
+    nominal = m.run_model(stim.words, FILTER_TAPS, pix_period, release)
     other_period = CORE_PERIOD_NS if pix_period != CORE_PERIOD_NS else PIX_PERIOD_NS
-    other = m.run_model(stim.words, FILTER_TAPS, other_period)
+    other = m.run_model(stim.words, FILTER_TAPS, other_period, release)
     problems = []
     for chip, period in ((nominal, pix_period), (other, other_period)):
         for t, text in chip.ambiguities:
@@ -864,9 +999,12 @@ def model_case(name, stim, pix_period):
     return nominal, problems
 
 
-def write_case(directory, name):
-    stim, pix_period = CASES[name]()
-    chip, problems = model_case(name, stim, pix_period)
+def write_case(directory, name, release):
+    stim, pix_period = RELEASE_CASES[release][name]()
+    chip, problems = model_case(name, stim, pix_period, release)
+    if hasattr(stim, "threshold_peaks"):
+        peaks, more = threshold_marks(name, stim, chip, pix_period)
+        problems += more
     if problems:
         raise SystemExit("\n".join(problems))
     path = os.path.join(directory, name)
@@ -881,12 +1019,14 @@ def write_case(directory, name):
     hex_file(os.path.join(path, "replies_mask.hex"), 48, [mask for word, mask in replies])
     if hasattr(stim, "marks"):
         hex_file(os.path.join(path, "marks.hex"), 32, stim.marks)
+    if hasattr(stim, "threshold_peaks"):
+        hex_file(os.path.join(path, "peaks.hex"), 32, peaks)
     return len(stim.words), len(records), len(replies)
 
 
-def generate(directory, names, verbose):
+def generate(directory, names, release, verbose):
     for name in names:
-        cycles, records, replies = write_case(directory, name)
+        cycles, records, replies = write_case(directory, name, release)
         if verbose:
             print("%-9s %7d cycles %4d records %3d replies" % (name, cycles, records, replies))
 
@@ -902,10 +1042,29 @@ def compare(reference, generated):
             elif not filecmp.cmp(os.path.join(root, file_name), other, shallow=False):
                 differences.append("differs " + relative)
     for root, dirs, files in os.walk(reference):
+        # the folders of later releases are checked on their own
+        if root == reference:
+            dirs[:] = [name for name in dirs if name not in RELEASE_FOLDERS.values()]
         for file_name in files:
             relative = os.path.relpath(os.path.join(root, file_name), reference)
             if not os.path.exists(os.path.join(generated, relative)):
                 differences.append("not generated " + relative)
+    return differences
+
+
+# every release 1.0 case without a folder of the release must keep its records and replies
+def unchanged_cases(release):
+    differences = []
+    for name in CASES:
+        if name in RELEASE_CASES[release]:
+            continue
+        stim, pix_period = CASES[name]()
+        before = m.run_model(stim.words, FILTER_TAPS, pix_period, "1.0")
+        after = m.run_model(stim.words, FILTER_TAPS, pix_period, release)
+        if [r.word for r in before.result_records()] != [r.word for r in after.result_records()]:
+            differences.append("records of %s change in release %s" % (name, release))
+        if before.result_replies() != after.result_replies():
+            differences.append("replies of %s change in release %s" % (name, release))
     return differences
 
 
@@ -914,19 +1073,25 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--out")
     group.add_argument("--check")
-    parser.add_argument("--case", action="append", choices=sorted(CASES))
+    parser.add_argument("--release", default="1.0", choices=sorted(RELEASE_CASES))
+    parser.add_argument("--case", action="append")
     parser.add_argument("--taps", type=int, default=5, choices=sorted(m.HCOEF_RESET))
     arguments = parser.parse_args()
     global FILTER_TAPS
     FILTER_TAPS = arguments.taps
-    names = arguments.case or list(CASES)
+    cases = RELEASE_CASES[arguments.release]
+    for name in arguments.case or []:
+        if name not in cases:
+            parser.error("release %s has no case %s (choose from %s)"
+                         % (arguments.release, name, ", ".join(sorted(cases))))
+    names = arguments.case or list(cases)
 
     if arguments.out:
-        generate(arguments.out, names, True)
+        generate(arguments.out, names, arguments.release, True)
         return 0
 
     with tempfile.TemporaryDirectory() as directory:
-        generate(directory, names, False)
+        generate(directory, names, arguments.release, False)
         reference = arguments.check
         if arguments.case:
             differences = []
@@ -934,6 +1099,8 @@ def main():
                 differences += compare(os.path.join(reference, name), os.path.join(directory, name))
         else:
             differences = compare(reference, directory)
+            if arguments.release != "1.0":
+                differences += unchanged_cases(arguments.release)
     for line in differences:
         print(line)
     if differences:

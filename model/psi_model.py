@@ -5,6 +5,7 @@ LAST_PIXEL = LINE_PIXELS - 1
 ALIGN_GAP = 12
 SPACING = 11
 CORE_PERIOD_NS = 8.695
+RELEASES = ("1.0", "1.1")
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 VCOEF_RESET = (8, 32, 48, 32, 8)
@@ -200,7 +201,14 @@ def filter_line(rows, vcoef, hcoef, amp_shift):
     return amplitude
 
 
-def peak_line(amplitude, threshold):
+# release 1.1 takes a pixel at exactly THRESHOLD as a peak, release 1.0 only one above it
+def above_threshold(value, threshold, release="1.0"):
+    if release == "1.0":
+        return value > threshold
+    return value >= threshold
+
+
+def peak_line(amplitude, threshold, release="1.0"):
     kept = []
     suppressions = []
     candidate = None
@@ -213,7 +221,7 @@ def peak_line(amplitude, threshold):
         left = amplitude[x - 1] if x > 0 else -32768
         right = amplitude[x + 1] if x < LAST_PIXEL else -32768
         value = amplitude[x]
-        if value > threshold and value > left and value >= right:
+        if above_threshold(value, threshold, release) and value > left and value >= right:
             if candidate is None:
                 candidate = (x, value)
             else:
@@ -388,7 +396,7 @@ class Frame:
         rows = [residual[clamp(line - 2 + j, 0, last)] for j in range(5)]
         amplitude = filter_line(rows, settings.vcoef_signed(), settings.hcoef_signed(),
                                 settings.amp_shift)
-        kept, suppressions = peak_line(amplitude, signed(settings.threshold, 16))
+        kept, suppressions = peak_line(amplitude, signed(settings.threshold, 16), self.chip.release)
         if not emit:
             return kept, suppressions
         chip = self.chip
@@ -454,7 +462,10 @@ class LiveBit:
 
 
 class Chip:
-    def __init__(self, filter_taps=5, pix_period_ns=10.0):
+    def __init__(self, filter_taps=5, pix_period_ns=10.0, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError("unknown release %s" % release)
+        self.release = release
         self.taps = filter_taps
         self.k = pix_period_ns / CORE_PERIOD_NS
         self.soft_window = math.ceil(16 / self.k) + 4
@@ -954,5 +965,5 @@ class Chip:
         return [(word, mask) for word, mask, cancelled, t in self.replies if not cancelled]
 
 
-def run_model(stim, filter_taps=5, pix_period_ns=10.0):
-    return Chip(filter_taps, pix_period_ns).run(stim)
+def run_model(stim, filter_taps=5, pix_period_ns=10.0, release="1.0"):
+    return Chip(filter_taps, pix_period_ns, release).run(stim)

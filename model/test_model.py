@@ -119,6 +119,36 @@ amplitude = [0] * 1024
 amplitude[200] = 101
 check("threshold is exclusive", m.peak_line(amplitude, 101)[0], [])
 
+# release 1.1 keeps a peak at exactly THRESHOLD, also at both ends of the line and below zero,
+# and never one a step below it
+amplitude = [0] * 1024
+amplitude[0] = 300
+amplitude[500] = 300
+amplitude[1023] = 300
+check("threshold at 1.0", m.peak_line(amplitude, 300, "1.0")[0], [])
+check("threshold at 1.1", m.peak_line(amplitude, 300, "1.1")[0], [(0, 300, 0), (500, 300, 0), (1023, 300, 0)])
+check("threshold one above at 1.1", m.peak_line(amplitude, 301, "1.1")[0], [])
+check("threshold one below at 1.0", m.peak_line(amplitude, 299, "1.0")[0], [(0, 300, 0), (500, 300, 0), (1023, 300, 0)])
+
+amplitude = [-40] * 1024
+amplitude[600] = -7
+check("negative threshold at 1.0", m.peak_line(amplitude, -7, "1.0")[0], [])
+check("negative threshold at 1.1", m.peak_line(amplitude, -7, "1.1")[0], [(600, -7, 0)])
+
+# an at-threshold peak 8 pixels before a larger one is suppressed and counted at 1.1 only
+amplitude = [0] * 1024
+amplitude[200] = 300
+amplitude[208] = 900
+check("threshold peak replaced at 1.0", m.peak_line(amplitude, 300, "1.0"), ([(208, 900, 0)], []))
+check("threshold peak replaced at 1.1", m.peak_line(amplitude, 300, "1.1"), ([(208, 900, 1)], [208]))
+
+try:
+    m.Chip(release="1.2")
+    unknown = False
+except ValueError:
+    unknown = True
+check("unknown release refused", unknown, True)
+
 amplitude = [0] * 1024
 amplitude[1023] = 500
 amplitude[0] = 400
