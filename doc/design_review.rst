@@ -159,3 +159,75 @@ The gating plan (Cobh-PSI plan, Clock gating) was reviewed once more on its own,
      - none (a known limit)
 
 The review also worked through a readback of counters and coefficients while the pipeline is idle, a record held in the queue through back-pressure, a receiver reset while the receiving gates are closed, the pixel side's gates, ``in_data`` holding its last valid beat, glitches of the reset term and the saturating counters, and found them handled as written. The saturating counter is part ``saturating counter`` of the run ``gating``.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (Cobh-PSI plan, Release 1.1) was reviewed once more from the specification and the change alone, without the RTL, the bench or the model, by working concrete cases through it: a ``THRESHOLD`` write in the blanking, just before a line's first pixel and inside a line, the frame-end passes, frames of equal pixels (every amplitude 0) at ``THRESHOLD`` 0x8000, 0xFFFF, 0, 1 and 0x7FFF, saturated amplitudes, equal peaks within the spacing, the reset value and the soft resets. Each finding was then checked against the reference model and the frozen RTL, and the text was changed to say what they do. The tests are parts of the release 1.1 config run (Cobh-PSI production test, Release 1.1 bench). Each part failed on the release 1.0 RTL and passes on the patched one. Severity M means that a bench written from the text could expect the wrong outcome, L that a case needed a test or a note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 40 35 30
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - M
+     - A ``THRESHOLD`` write in the blanking before received line n. The table of requests said that the next line received uses it, which reads as the records of line n, while ``psi_peak`` loads it in the pass that carries line n - 4.
+     - Cobh-PSI interface, Double-buffered registers, states that the write applies to the records of line n - 4 and later lines, and the table speaks of passes. The model and the RTL already worked so.
+     - config, threshold frame (each target's value is written before received line c + 4) and uniform writes (lines 2 and 3)
+   * - E2
+     - M
+     - A write received just before a line's first pixel. The 64-cycle window of the table did not say whether it covers a write before the pixel.
+     - The window is stated as the first 64 core cycles after the first pixel at the pins, and a write received before the first pixel is used by the pass of that line in every unit. Packet and pixel pass the receive FIFO in order, and the register is written two core cycles after the packet leaves it.
+     - config, uniform writes: lines 4 and 5 take values written as the packet word just ahead of pixel 0. The window itself has no test, because its outcome is left open and the model refuses such a stream.
+   * - E3
+     - M
+     - ``THRESHOLD`` = 0x7FFF gave no records in release 1.0. In release 1.1 a saturated amplitude of 32767 passes it, so the register no longer turns detection off.
+     - Stated in Cobh-PSI interface, Threshold. The gating run's part ``long blanking`` still expects no record of line 1 at 0x7FFF. Its defects stay below 32767, and the release 1.1 gating run passes that check.
+     - config, saturated frame, and gating, part ``long blanking``
+   * - E4
+     - M
+     - Equal peaks at pixels 100 and 105. "Suppressed since the previous kept peak" can count the drop at 105 in the record of 100 or in no record.
+     - The model and the RTL count in pixel order after the previous record of the line was kept, so the record is (c, 100, T, 1). Cobh-PSI plan, Peaks and spacing, and the record table say so, and "the largest peak within 11 pixels after it" became "no peak within 11 pixels after it is larger".
+     - run ``dense`` (records whose ``suppressed`` counts a peak dropped after their pixel) and config, reset value (equal peaks of 256 at pixels 100 and 108)
+   * - E5
+     - M
+     - The plan's first paragraph, Peaks and spacing and the register table still gave the release 1.0 rule.
+     - None needed. The release 1.1 sources had already changed all three.
+     - the tests of E6
+   * - E6
+     - L
+     - Stimulus from scenes almost never gives a peak at exactly ``THRESHOLD``, so ``>`` put back into ``above_new`` or ``above_line`` survives.
+     - Targeted peaks at and one below ``THRESHOLD``, and uniform lines at 0x8000, 0xFFFF, 0x0000, 0x0001 and 0x7FFF, with the value changed from 1 to 0 and back between passes. Peaks at pixels 1 and 1022 were not added, because the compare depends on the pixel only through pixel 0's select.
+     - config, threshold frame and uniform writes, which fail with each compare put back to ``>`` or made unsigned
+   * - E7
+     - L
+     - A peak at ``THRESHOLD`` never replaces or drops a larger one, so every record of release 1.0 is a record of release 1.1, apart from ``suppressed``.
+     - Stated in Cobh-PSI plan, Release 1.1. The case generator checks it on every release 1.1 case.
+     - the nine runs with release 1.0 cases, whose records the patched RTL must reproduce. No side-by-side run of both RTL releases on random frames was made.
+   * - E8
+     - L
+     - A frame of equal pixels at ``THRESHOLD`` = 0 gives a record at pixel 0 of every line in release 1.1 and none in release 1.0.
+     - A note in Cobh-PSI plan, Peaks and spacing, which also excludes an amplitude of -32768.
+     - config, uniform writes
+   * - E9
+     - L
+     - After ``rst_n`` with no write, an amplitude of exactly 256 is a peak.
+     - None needed.
+     - config, reset value (peaks of 256 and 255 after a chip reset)
+   * - E10
+     - L
+     - The frame-end passes use the value of the last received line, and passes that carry lines below 0 keep nothing.
+     - None needed. Cobh-PSI interface, Double-buffered registers, and the plan, Frames and passes, already say so.
+     - config, uniform writes (lines 7 to 11, and a write inside the last line that the passes must not load) and pipeline reset (a frame of two lines)
+   * - E11
+     - L
+     - ``THRESHOLD`` through a pipeline reset in mid-frame, and its load by the next frame.
+     - None needed.
+     - config, pipeline reset, and run ``resets`` for a packet in the first cycle after each soft reset
+
+The review also worked through equal neighbours and plateaus at ``THRESHOLD`` (only the first pixel of a plateau is a peak), pixel 0 at -32768 and pixel 1023, at-threshold peaks within the spacing, the record rate, queue depth and latency, the read-back of 0x8000, the pixels discarded during the frame-end passes, the memory test and the resets, and the record format, and found them handled as written. The plateau is part of the saturated frame of the config run.

@@ -131,12 +131,14 @@ bit  name                  kind   set when
 Double-buffered registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write goes to a shadow copy. Each unit loads the shadow copy when the first pixel of the next line received from the port reaches it, so every line is processed with one setting. The first pixel takes about 40 core cycles to pass from the pins to the last unit, so a write received in that time may reach the later units of the line that has just started. Settings are therefore written in the line blanking, or after the first 64 core cycles of a line. The passes after a frame end load nothing, so the last lines of a frame use the setting of the frame's last received line. A setting for the next frame may therefore be written while those passes run.
+A write goes to a shadow copy. Each unit loads the shadow copy when the first pixel of the next line received from the port reaches it, so every pass is processed with one setting. A write received at the pins before the first pixel of a line is used by the pass of that line in every unit. The first pixel takes about 40 core cycles to pass from the pins to the last unit, so a write received in that time may reach the later units of the line that has just started. Settings are therefore written in the line blanking, or after the first 64 core cycles of a line.
+
+Each unit works on its own line of a pass (Cobh-PSI plan, Frames and passes). ``psi_peak`` works on line n - 4 in the pass of received line n, so a ``THRESHOLD`` write in the blanking before received line n applies to the records of line n - 4 and the lines after it. The passes after a frame end load nothing, so the last lines of a frame use the setting of the frame's last received line. A setting for the next frame may therefore be written while those passes run.
 
 Threshold
 ~~~~~~~~~
 
-A pixel can be a defect peak only when its amplitude ``a(x)`` is at least the line's ``THRESHOLD`` (``a(x) >= THRESHOLD``, signed), which is the rule of release 1.1. Release 1.0 required ``a(x) > THRESHOLD``, so a pixel at exactly ``THRESHOLD`` gave no record and was not counted in ``SUPPRESSED_PEAKS``. The rest of the peak rule is in the Cobh-PSI plan, Peaks and spacing. Nothing else at the ports or in the registers differs between the releases.
+A pixel can be a defect peak only when its amplitude ``a(x)`` is at least the line's ``THRESHOLD`` (``a(x) >= THRESHOLD``, signed), which is the rule of release 1.1. Release 1.0 required ``a(x) > THRESHOLD``, so a pixel at exactly ``THRESHOLD`` gave no record and was not counted in ``SUPPRESSED_PEAKS``. In release 1.0 ``THRESHOLD`` = 0x7FFF gave no records at all. In release 1.1 an amplitude saturated at 32767 still passes it, so no value of the register turns detection off. The rest of the peak rule is in the Cobh-PSI plan, Peaks and spacing. Nothing else at the ports or in the registers differs between the releases.
 
 Result port
 -----------
@@ -155,7 +157,7 @@ bits     field               content
 46:44    ``frame``           ``FRAME_COUNT`` of the frame, bits 2:0
 43:32    ``line``            line of the centre pixel, 0 for the first line of the frame, saturating at 4095
 31:22    ``pixel``           pixel of the centre pixel, 0 to 1023
-21:16    ``suppressed``      peaks suppressed by the spacing rule in this line since the previous kept peak, saturating at 63
+21:16    ``suppressed``      peaks suppressed in this line after the previous record of the line was kept, saturating at 63
 15:0     ``amplitude``       filter amplitude, signed
 =======  ==================  =========================================================================
 
@@ -214,11 +216,11 @@ Requests that meet
    * - write and read of one register in one blanking
      - served in arrival order, so a read after the write returns the new value
    * - write of a double-buffered register while a line is in flight
-     - the line in flight keeps the old setting, and the next line received from the port uses the new one
+     - the pass in flight keeps the old setting in every unit, and the pass of the next line received from the port uses the new one
    * - two writes of one register before a line
      - the later value is used
-   * - write of a setting within 64 core cycles of a line's first pixel
-     - the line may use the old or the new setting in each unit
+   * - write of a setting received at the pins in the first 64 core cycles after a line's first pixel
+     - the pass of that line may use the old or the new setting in each unit
    * - memory-test start while pixels are in flight
      - refused, ``STATUS.mbist_refused``
    * - memory-test start during the memory test

@@ -126,7 +126,7 @@ For centre line c, ``v(x) = sum over j = 0..4 of VCOEF[j] * r[c - 2 + j](x)`` wi
 Peaks and spacing
 ~~~~~~~~~~~~~~~~~
 
-Pixel x is a peak when ``a(x) >= THRESHOLD``, ``a(x) > a(x-1)`` and ``a(x) >= a(x+1)``, with ``a(-1) = a(1024) = -32768``. Release 1.0 used ``a(x) > THRESHOLD``, so a pixel at exactly the threshold was no peak there. Peaks are taken in pixel order within a line. The first becomes the candidate. A later peak within 11 pixels of the candidate replaces it if its amplitude is larger, and is dropped otherwise. Either way one peak is suppressed and counted. The candidate is kept once 11 further pixels have passed without a replacement, or when the line ends. A kept peak becomes a defect record, whose ``suppressed`` field counts the peaks suppressed in the line since the previous kept peak. Kept peaks of one line are therefore at least 12 pixels apart, and each is the largest peak within 11 pixels after it. The spacing bounds the record rate at one per 12 pixels, which the result port sustains, and the hold takes the place of a queue wait in the latency budget.
+Pixel x is a peak when ``a(x) >= THRESHOLD``, ``a(x) > a(x-1)`` and ``a(x) >= a(x+1)``, with ``a(-1) = a(1024) = -32768``. Release 1.0 used ``a(x) > THRESHOLD``, so a pixel at exactly the threshold was no peak there. Because ``a(-1)`` is -32768, pixel 0 of a line whose amplitude is flat (``a(0) = a(1)``, such as 0 on a frame of equal pixels) is a peak whenever ``a(0)`` reaches ``THRESHOLD`` and is above -32768. In release 1.1 a ``THRESHOLD`` of 0 or below therefore gives a record at pixel 0 of every such line. Peaks are taken in pixel order within a line. The first becomes the candidate. A later peak within 11 pixels of the candidate replaces it if its amplitude is larger, and is dropped otherwise. Either way one peak is suppressed and counted. The candidate is kept once 11 further pixels have passed without a replacement, or when the line ends. A kept peak becomes a defect record. Its ``suppressed`` field counts the peaks suppressed in the line, in pixel order, after the previous record of the line was kept. It therefore includes the peaks that were dropped while its own peak was the candidate, also those after its pixel (peaks of equal amplitude at pixels 100 and 105 give one record at pixel 100 with ``suppressed`` = 1). Kept peaks of one line are at least 12 pixels apart, and no peak within 11 pixels after a kept peak is larger. The spacing bounds the record rate at one per 12 pixels, which the result port sustains, and the hold takes the place of a queue wait in the latency budget.
 
 Pipeline
 --------
@@ -264,4 +264,4 @@ Release 1.1 is an ECO on the signed-off release 1.0. It changes one rule, the th
 
 A pixel at exactly the threshold is therefore a peak like any other in release 1.1, while release 1.0 ignored it. It leaves a record when the spacing rule keeps it, and is otherwise counted in ``SUPPRESSED_PEAKS`` and in the ``suppressed`` field of the kept record.
 
-The reference model takes the release as an option. The cases whose records or replies differ between the releases (dense and gating) have release 1.1 copies, and the release 1.1 config case ends with a frame of peaks exactly at the threshold and one below it. These lie at pixel 0 with the threshold written just before the line, at pixel 1023 and mid-line with another value written during the line, and within 11 pixels of a larger peak.
+The reference model takes the release as an option. The cases whose records or replies differ between the releases (dense and gating) have release 1.1 copies. The release 1.1 config case adds frames with peaks exactly at the threshold, one below it and far from it, described in Cobh-PSI production test, Release 1.1 bench. Every record of release 1.0 is also a record of release 1.1 with the same stimulus, apart from its ``suppressed`` field, because a peak at the threshold never replaces or drops a larger one. The case generator checks this on every release 1.1 case.

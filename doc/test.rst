@@ -256,3 +256,52 @@ held peak              the root gate of ``psi_peak`` held open neither by a cand
 transmitter stall      ``u_cg_serial`` of ``psi_tx`` enabled only when a beat can move
 reset hold             the pixel port's valid register released by the core clock's reset synchroniser
 =====================  ====================================================================================================
+
+Release 1.1 bench
+~~~~~~~~~~~~~~~~~
+
+``make bench-eco1`` runs the same twelve runs on the release 1.1 sources, which ``scripts/eco1_sources.sh`` makes in ``build/eco1/src`` from the frozen RTL and bench with the patches of ``eco/eco1`` applied. The runs ``config``, ``dense`` and ``gating`` take the release 1.1 cases in ``tests/cases/release_1_1``. The other nine keep the release 1.0 cases, whose records and replies the model gives unchanged for release 1.1 (``make cases-check-eco1``), so the patched RTL must reproduce the records of release 1.0 there.
+
+With ``+threshold_peaks`` the ``config`` run also reads the case's list of target peaks (``peaks.hex``). Each target has its frame, line and pixel, its level against the line's ``THRESHOLD`` (below, one below, at or above) and whether it must leave a record. The bench judges a target as the records around it arrive, and reports a missing or extra record by its target (for example "peak at THRESHOLD at frame 3 line 5 pixel 0 left no record") before the record stream fails to match. The generator refuses a case in which a target below ``THRESHOLD`` gives a record, or one at ``THRESHOLD`` gives a record in release 1.0 too. The parts below follow the release 1.0 config case. The whole run simulates 0.93 ms, which takes under a second on the RTL.
+
+===============  ==================================================================  ======================================================
+part             stimulus                                                            checks beyond the model's records and replies
+===============  ==================================================================  ======================================================
+threshold frame  17 lines of defects. Line c is detected with the value written      a record for each kept target at ``THRESHOLD``, none
+                 before received line c + 4, the amplitude of its target or one      one below, and the suppressed targets counted
+                 more, and 0x7FFF where it has none. Targets lie at pixels 0, 1023
+                 and 520, each at and one below, and at pixels 400 and 709 within
+                 11 pixels of a larger peak. Lines 5, 6, 11 and 12 also get a write
+                 at pixel 300 of the received line that loads their value, with a
+                 value that would turn the outcome around
+uniform writes   12 lines of equal pixels, so every amplitude is 0 and each line     records at pixel 0 of lines 0, 1, 3, 5 and 7 to 11
+                 has one peak, at pixel 0. Lines 0 to 6 are detected at 0x8000,      only, and ``THRESHOLD`` reads 0x0001 after the passes
+                 0xFFFF, 0x0001, 0x0000, 0x0001, 0x0000 and 0x7FFF. The 0x0000 of
+                 line 3 is written at pixel 300 of received line 6, whose line 2
+                 must keep 0x0001, and the values of lines 4 and 5 are the packet
+                 word just ahead of pixel 0. Lines 7 to 11 use 0x0000 from the last
+                 received line, lines 8 to 11 through the frame-end passes, which
+                 must not load the 0x0001 written at pixel 500 of that line
+pipeline reset   equal pixels at ``THRESHOLD`` 0 with a pipeline reset at pixel 300  the record of line 0 before the reset, records of
+                 of received line 4, then a frame of two lines with no write         lines 0 and 1 of the next frame and none from its
+                                                                                     passes of lines -4 to -1, and ``THRESHOLD`` reads 0
+                                                                                     after the reset
+saturated frame  ``AMP_SHIFT`` 0 and ``THRESHOLD`` 0x7FFF, and a frame of three      one record per line, at pixel 299 with amplitude
+                 lines whose defect saturates the amplitude at 32767 over pixels     0x7FFF
+                 299 to 301 of each line
+reset value      a chip reset, then with no write a frame of five lines whose line   one record, at pixel 100 with ``suppressed`` 1,
+                 2 has peaks of exactly 256 at pixels 100 and 108, and of 255 at     ``SUPPRESSED_PEAKS`` 1 and ``THRESHOLD`` 0x0100
+                 pixel 700
+===============  ==================================================================  ======================================================
+
+Each part fails on the release 1.0 RTL. The parts were also run one at a time, as cases of their own, on copies of the patched ``psi_peak`` with one fault each, which are not kept. Writes in the first 64 core cycles of a line are not tested, because their outcome is left open.
+
+====================================  ======================================================================
+fault in ``psi_peak``                 parts that fail
+====================================  ======================================================================
+release 1.0 RTL                       every part, and the runs ``dense`` and ``gating``
+``>`` in ``above_new`` only           threshold frame, uniform writes and pipeline reset
+``>`` in ``above_line`` only          every part
+unsigned compare in ``above_new``     uniform writes (lines 0 and 1) and reset value
+unsigned compare in ``above_line``    threshold frame, saturated frame and reset value
+====================================  ======================================================================

@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import filecmp
 import math
 import os
@@ -892,6 +893,23 @@ THRESHOLD_TARGETS = {
 THRESHOLD_LINES = 17
 
 
+def pixel_beat(stim, start, pixel):
+    count = -1
+    for beat in range(start, stim.now()):
+        word = stim.words[beat]
+        if (word >> 34) & 1 and not (word >> 33) & 1:
+            count += 1
+            if count == pixel:
+                return beat
+    raise AssertionError((start, pixel))
+
+
+# kept and older give the outcome that releases 1.1 and 1.0 must have, None where the model decides
+def threshold_target(stim, start, line, pixel, amplitude, threshold, kept=None, older=None):
+    beat = pixel_beat(stim, start, pixel)
+    stim.threshold_peaks.append((beat, line, pixel, amplitude, m.signed(threshold & 0xFFFF, 16), kept, older))
+
+
 def threshold_frame(stim):
     blank = 100
     bumps = [Bump(1, 0, 2600), Bump(3, 0, 2400), Bump(5, m.LAST_PIXEL, 2600), Bump(7, m.LAST_PIXEL, 2400),
@@ -905,8 +923,6 @@ def threshold_frame(stim):
     for line, (pixel, below, decoy) in THRESHOLD_TARGETS.items():
         assert is_peak(amplitudes[line], pixel), (line, pixel)
         thresholds[line] = amplitudes[line][pixel] + below
-    stim.threshold_peaks = [(line, pixel, not below)
-                            for line, (pixel, below, decoy) in sorted(THRESHOLD_TARGETS.items())]
 
     # reset settings, which the amplitudes above assume
     for addr, value in ((m.ADDR_MOD_MIN, 0x0010), (m.ADDR_AMP_SHIFT, 0x0008), (m.ADDR_TILT_MODE, 0)):
@@ -933,14 +949,152 @@ def threshold_frame(stim):
         stim.idle(20)
         stim.write(m.ADDR_THRESHOLD, thresholds.get(received - 3, 0x7FFF) & 0xFFFF)
         stim.idle_until(starts[-1] + m.LINE_PIXELS + 1 + blank)
+    for line, (pixel, below, decoy) in sorted(THRESHOLD_TARGETS.items()):
+        threshold_target(stim, starts[line], line, pixel, amplitudes[line][pixel], thresholds[line],
+                         False if below else None)
     flush_idle(stim, starts)
     stim.reads((m.ADDR_SUPPRESSED_PEAKS, m.ADDR_FRAME_COUNT))
     stim.idle(100)
 
 
+# uniform frames
+# Every pixel has the same samples, so every residual and every amplitude is 0, whatever the settings.
+# Each line then has one peak, at pixel 0, which passes THRESHOLD 0 in release 1.1 only.
+UNIFORM_PIXEL = 0x78587898
+
+# THRESHOLD writes for received line n: in the blanking before it, as the packet word just ahead of its
+# pixel 0, or inside it at the given pixel, where only the next received line may load the value.
+# Lines 7 to 11 use the value of received line 11, the last four through the frame-end passes.
+UNIFORM_WRITES = {
+    0: [("blank", 0x7FFF)],
+    4: [("blank", 0x8000)],
+    5: [("blank", 0xFFFF)],
+    6: [("blank", 0x0001), (300, 0x0000)],
+    8: [("first", 0x0001)],
+    9: [("first", 0x0000)],
+    10: [("blank", 0x7FFF)],
+    11: [("blank", 0x0000), (500, 0x0001)],
+}
+UNIFORM_LINES = 12
+
+
+# returns the line starts and the THRESHOLD that each received line loads
+def uniform_frame(stim, count, value, writes=None, inside=None, blank=60):
+    starts = []
+    loaded = []
+    for received in range(count):
+        if received:
+            stim.idle_until(starts[-1] + m.LINE_PIXELS + blank)
+        actions = dict((inside or {}).get(received, {}))
+        later = []
+        for place, data in (writes or {}).get(received, []):
+            if place == "blank":
+                stim.write(m.ADDR_THRESHOLD, data)
+                stim.idle(20)
+                value = data
+            elif place == "first":
+                actions[0] = lambda s, data=data: s.write(m.ADDR_THRESHOLD, data)
+                value = data
+            else:
+                actions[place] = lambda s, data=data: s.write(m.ADDR_THRESHOLD, data)
+                later.append(data)
+        loaded.append(value)
+        value = later[-1] if later else value
+        starts.append(stim.line([UNIFORM_PIXEL] * m.LINE_PIXELS, actions))
+    return starts, loaded
+
+
+def uniform_targets(stim, starts, loaded, lines):
+    last = len(loaded) - 1
+    for line in range(lines):
+        threshold = m.signed(loaded[min(line + 4, last)], 16)
+        threshold_target(stim, starts[line], line, 0, 0, threshold, threshold <= 0, threshold < 0)
+
+
+def uniform_frame_writes(stim):
+    starts, loaded = uniform_frame(stim, UNIFORM_LINES, 0x7FFF, UNIFORM_WRITES)
+    stim.idle(3)
+    stim.control(m.CONTROL_FRAME_END)
+    uniform_targets(stim, starts, loaded, UNIFORM_LINES)
+    flush_idle(stim, starts)
+    stim.reads((m.ADDR_THRESHOLD,))
+
+
+# a pipeline reset inside received line 4 leaves the record of line 0 only, and THRESHOLD keeps its value
+def uniform_frame_reset(stim):
+    stim.write(m.ADDR_THRESHOLD, 0x0000)
+    stim.idle(40)
+    reset = {4: {300: lambda s: s.control(m.CONTROL_RESET_PIPELINE)}}
+    starts, loaded = uniform_frame(stim, 5, 0x0000, inside=reset)
+    threshold_target(stim, starts[0], 0, 0, 0, 0x0000, True, False)
+    stim.idle(40)
+    stim.reads((m.ADDR_THRESHOLD, m.ADDR_FRAME_COUNT))
+
+    # a frame of two lines with no write loads the value again, and its passes of lines -4 to -1 keep nothing
+    starts, loaded = uniform_frame(stim, 2, 0x0000)
+    stim.idle(3)
+    stim.control(m.CONTROL_FRAME_END)
+    uniform_targets(stim, starts, loaded, 2)
+    flush_idle(stim, starts)
+    stim.reads((m.ADDR_THRESHOLD, m.ADDR_FRAME_COUNT))
+
+
+def flat_scene(seed, bumps):
+    return Scene(seed, base=6000, tilt_x=0, tilt_y=0, curve_x=0, curve_y=0, amplitude=100, noise=0,
+                 dead=0, bumps=bumps)
+
+
+# saturated amplitudes
+# With AMP_SHIFT at 0 the defect's amplitudes saturate at 32767 over pixels 299 to 301 of every line,
+# so THRESHOLD 0x7FFF keeps the first pixel of each plateau in release 1.1 and nothing in release 1.0.
+def saturated_frame(stim):
+    settings = m.Settings(FILTER_TAPS)
+    settings.amp_shift = 0
+    scene = flat_scene(3535, [Bump(1, 300, 1500)])
+    lines = [scene.line(i) for i in range(3)]
+    amplitudes = frame_amplitudes(lines, settings)
+
+    stim.write(m.ADDR_AMP_SHIFT, 0)
+    stim.write(m.ADDR_THRESHOLD, 0x7FFF)
+    stim.idle(40)
+    starts = stim.frame(scene, 3, 60, after_line={2: lambda s: (s.idle(3), s.control(m.CONTROL_FRAME_END))})
+    for line, amplitude in enumerate(amplitudes):
+        plateau = [x for x in range(m.LINE_PIXELS) if amplitude[x] == 32767]
+        assert plateau == [299, 300, 301], (line, plateau)
+        threshold_target(stim, starts[line], line, 299, 32767, 0x7FFF, True, False)
+        threshold_target(stim, starts[line], line, 300, 32767, 0x7FFF, False, False)
+    flush_idle(stim, starts)
+
+
+# reset THRESHOLD
+# After a chip reset and no write, line 2 has peaks of exactly 256 at pixels 100 and 108, and of 255 at
+# pixel 700. The first is kept with the second counted in its record, and the third gives no record.
+def reset_value_frame(stim):
+    scene = flat_scene(3636, [Bump(2, 100, 1124), Bump(2, 108, 1121), Bump(2, 700, 1113)])
+    lines = [scene.line(i) for i in range(5)]
+    amplitude = frame_amplitudes(lines, m.Settings(FILTER_TAPS))[2]
+    for pixel, value in ((100, 256), (108, 256), (700, 255)):
+        assert is_peak(amplitude, pixel) and amplitude[pixel] == value, (pixel, amplitude[pixel])
+
+    stim.hold_reset(8)
+    stim.idle(40)
+    starts = stim.frame(scene, 5, 60, after_line={4: lambda s: (s.idle(3), s.control(m.CONTROL_FRAME_END))})
+    threshold_target(stim, starts[2], 2, 100, 256, 0x0100, True, False)
+    threshold_target(stim, starts[2], 2, 108, 256, 0x0100, False, False)
+    threshold_target(stim, starts[2], 2, 700, 255, 0x0100, False, False)
+    flush_idle(stim, starts)
+    stim.reads((m.ADDR_THRESHOLD, m.ADDR_SUPPRESSED_PEAKS, m.ADDR_FRAME_COUNT))
+    stim.idle(100)
+
+
 def case_config_threshold():
     stim, pix_period = case_config()
+    stim.threshold_peaks = []
     threshold_frame(stim)
+    uniform_frame_writes(stim)
+    uniform_frame_reset(stim)
+    saturated_frame(stim)
+    reset_value_frame(stim)
     return stim, pix_period
 
 
@@ -950,27 +1104,64 @@ RELEASE_CASES = {
 }
 
 
-# a target one below THRESHOLD gives no record, and one at THRESHOLD that gives a record in release 1.1
-# gives none in release 1.0
+class LoggedChip(m.Chip):
+    def __init__(self, *arguments):
+        self.line_log = []
+        super().__init__(*arguments)
+
+    def start_line(self, t):
+        super().start_line(t)
+        self.line_log.append((t, self.frame_count & 7, len(self.frame.pixels) - 1))
+
+
+# Each mark gives the index of the first expected record at or after its target, the target's level
+# against THRESHOLD (0 below, 1 one below, 2 at, 3 above), whether it leaves a record, and its place.
+# A target below THRESHOLD never gives a record, and one at THRESHOLD never one in release 1.0.
 def threshold_marks(name, stim, chip, pix_period):
-    older = m.run_model(stim.words, FILTER_TAPS, pix_period, "1.0")
-    frame = chip.frame_count & 7
-    places = set((r.word >> 22) & 0x1FFFFFF for r in chip.result_records())
-    older_places = set((r.word >> 22) & 0x1FFFFFF for r in older.result_records())
+    older = LoggedChip(FILTER_TAPS, pix_period, "1.0").run(stim.words)
+    records = chip.result_records()
+    centres = {r.center: r for r in records}
+    older_centres = set(r.center for r in older.result_records())
+    starts = [t for t, frame, line in older.line_log]
     marks = []
     problems = []
-    for line, pixel, at in stim.threshold_peaks:
+    for beat, line, pixel, amplitude, threshold, kept, was_kept in sorted(stim.threshold_peaks):
+        t, frame, logged_line = older.line_log[bisect.bisect_right(starts, beat) - 1]
         place = (frame << 22) | (line << 10) | pixel
-        kept = place in places
-        where = "%s: peak %s THRESHOLD at line %d pixel %d" % (name, "at" if at else "one below", line, pixel)
-        if not at and kept:
+        difference = amplitude - threshold
+        level = 2 if difference == 0 else 3 if difference > 0 else 1 if difference == -1 else 0
+        where = "%s: peak of amplitude %d against THRESHOLD %d at frame %d line %d pixel %d" % (
+            name, amplitude, threshold, frame, line, pixel)
+        record = centres.get(beat)
+        found = record is not None and (record.word >> 22) & 0x1FFFFFF == place
+        older_found = beat in older_centres
+        if logged_line != line:
+            problems.append(where + " is in line %d" % logged_line)
+        if found and m.signed(record.word & 0xFFFF, 16) != amplitude:
+            problems.append(where + " gives amplitude %d" % m.signed(record.word & 0xFFFF, 16))
+        if level < 2 and found:
             problems.append(where + " gives a record")
-        if at and kept and place in older_places:
+        if level == 2 and found and older_found:
             problems.append(where + " gives a record in release 1.0 too")
-        marks.append((at << 29) | (kept << 28) | place)
-    if not any(mark >> 28 & 1 for mark in marks):
+        if kept is not None and found != kept:
+            problems.append(where + (" gives no record" if kept else " gives a record"))
+        if was_kept is not None and older_found != was_kept:
+            problems.append(where + (" gives no record" if was_kept else " gives a record") + " in release 1.0")
+        index = sum(1 for r in records if r.center < beat)
+        marks.append((index << 32) | (level << 30) | (found << 28) | place)
+    if not any(mark >> 30 & 3 == 2 and mark >> 28 & 1 for mark in marks):
         problems.append("%s: no peak at THRESHOLD gives a record" % name)
     return marks, problems
+
+
+# a peak at THRESHOLD never replaces or drops a peak above it, so every record of release 1.0 is also one
+# of release 1.1, apart from its suppressed field
+def release_records(name, stim, chip, pix_period):
+    older = m.run_model(stim.words, FILTER_TAPS, pix_period, "1.0")
+    field = 0x3F << 16
+    newer = set(r.word & ~field for r in chip.result_records())
+    return ["%s: release 1.0 record %012x is missing in release %s" % (name, r.word, chip.release)
+            for r in older.result_records() if r.word & ~field not in newer]
 
 
 # output
@@ -1002,6 +1193,8 @@ def model_case(name, stim, pix_period, release):
 def write_case(directory, name, release):
     stim, pix_period = RELEASE_CASES[release][name]()
     chip, problems = model_case(name, stim, pix_period, release)
+    if release != "1.0":
+        problems += release_records(name, stim, chip, pix_period)
     if hasattr(stim, "threshold_peaks"):
         peaks, more = threshold_marks(name, stim, chip, pix_period)
         problems += more
@@ -1020,7 +1213,7 @@ def write_case(directory, name, release):
     if hasattr(stim, "marks"):
         hex_file(os.path.join(path, "marks.hex"), 32, stim.marks)
     if hasattr(stim, "threshold_peaks"):
-        hex_file(os.path.join(path, "peaks.hex"), 32, peaks)
+        hex_file(os.path.join(path, "peaks.hex"), 48, peaks)
     return len(stim.words), len(records), len(replies)
 
 

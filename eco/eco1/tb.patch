@@ -4,7 +4,7 @@
      order_frame = frame;
      order_line = line;
      order_pixel = pixel;
-+    threshold_peak_check(record[46:22], 1'b0);
++    threshold_peak_check(record, 1'b0);
  
      // a stuck cell may corrupt the lines that pass through its macro
      if (fault_run) begin
@@ -16,20 +16,24 @@
      $display("FIGURE cycles %0d", int'(($realtime - first_edge) / core_period));
    endtask
  
-@@ -1463,6 +1465,47 @@
+@@ -1463,6 +1465,64 @@
      reset_release_phase();
    endtask
  
 +  // peaks at the threshold
-+  // With +threshold_peaks the case's peaks.hex lists target peaks in record order, each with its frame,
-+  // line and pixel, whether its amplitude equals THRESHOLD or is one below it, and whether it must leave
-+  // a record. Each is judged when the first record after it arrives, ahead of the record stream's own
-+  // checks, so that a missing record is reported before the records behind it fail to match.
-+  localparam int PEAK_MARKS = 64;
++  // With +threshold_peaks the case's peaks.hex lists target peaks in record order. A mark holds the index
++  // of the first expected record at or after its peak, the peak's level against the line's THRESHOLD,
++  // whether it must leave a record, and its frame, line and pixel. Marks are judged as the records arrive,
++  // ahead of the record stream's own checks, so that a missing record is reported before the records
++  // behind it fail to match. Frame numbers wrap and start again after a chip reset, so the marks are
++  // ordered by the index, and each record is placed in the expected stream by its position and amplitude.
++  localparam int PEAK_MARKS = 128;
 +
 +  bit          peaks_run = 1'b0;
-+  logic [31:0] peak_marks [0:PEAK_MARKS];
++  logic [47:0] peak_marks [0:PEAK_MARKS];
 +  int          peak_next = 1;
++  int          peak_position = 0;
++  string       peak_levels [4] = '{"below THRESHOLD", "one below THRESHOLD", "at THRESHOLD", "above THRESHOLD"};
 +
 +  initial begin
 +    wait (stim_count != 0);
@@ -43,19 +47,32 @@
 +    end
 +  end
 +
-+  function automatic void threshold_peak_check(input logic [24:0] place, input bit run_end);
-+    logic [31:0] mark;
-+    string       level;
++  function automatic void threshold_peak_check(input logic [47:0] record, input bit run_end);
++    logic [47:0] mark;
++    int          position;
++    string       where;
++    position = record_count;
++    if (!run_end) begin
++      position = peak_position;
++      for (int index = peak_position; index < record_count; index++) begin
++        if (records[index + 1][46:22] == record[46:22] && records[index + 1][15:0] == record[15:0]) begin
++          position = index;
++          peak_position = index + 1;
++          break;
++        end
++      end
++    end
 +    while (peaks_run && peak_next <= int'(peak_marks[0]) && peak_next <= PEAK_MARKS) begin
 +      mark = peak_marks[peak_next];
-+      if (!run_end && (place[24:22] != mark[24:22] || place < mark[24:0]))
++      if (int'(mark[47:32]) > position)
 +        return;
-+      level = mark[29] ? "at THRESHOLD" : "one below THRESHOLD";
-+      if (!run_end && place == mark[24:0]) begin
++      where = $sformatf("threshold case %s: peak %s at frame %0d line %0d pixel %0d", case_dir,
++                        peak_levels[mark[31:30]], mark[24:22], mark[21:10], mark[9:0]);
++      if (!run_end && record[46:22] == mark[24:0]) begin
 +        if (!mark[28])
-+          fail($sformatf("threshold case %s: peak %s at line %0d pixel %0d left a record", case_dir, level, mark[21:10], mark[9:0]));
++          fail({where, " left a record"});
 +      end else if (mark[28]) begin
-+        fail($sformatf("threshold case %s: peak %s at line %0d pixel %0d left no record", case_dir, level, mark[21:10], mark[9:0]));
++        fail({where, " left no record"});
 +      end
 +      peak_next++;
 +    end
