@@ -6,11 +6,12 @@
 # PSI_MBIST_TIMED_TESTS=mbist or mbist_fault runs one of the two, PSI_MBIST_TIMED_SRAM_LIMITS takes a
 # written file of SRAM limits in place of the one from the SDF (both for bad inputs), and
 # PSI_MBIST_TIMED_PARASITICS=flow takes the flow's parasitics of both levels (those of the flat timing)
-# even where sign-off's own of the corner are there.
+# even where sign-off's own of the corner are there. PSI_MBIST_TIMED_CORE and PSI_MBIST_TIMED_CHIP take
+# the flow results of another variant, and PSI_MBIST_TIMED_BENCH another bench.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-core_results=$root/build/psi_core/results/ihp-sg13g2/psi_core/base
-chip_results=$root/build/psi_chip/results/ihp-sg13g2/psi_chip/base
+core_results=${PSI_MBIST_TIMED_CORE:-$root/build/psi_core/results/ihp-sg13g2/psi_core/base}
+chip_results=${PSI_MBIST_TIMED_CHIP:-$root/build/psi_chip/results/ihp-sg13g2/psi_chip/base}
 signoff=$root/build/signoff
 work=${PSI_MBIST_TIMED_WORK:-$root/build/mbist_timed}
 period=${PSI_MBIST_TIMED_PERIOD_NS:-8.695}
