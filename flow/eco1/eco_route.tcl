@@ -10,9 +10,10 @@ set block [ord::get_db_block]
 
 # The router reads release 1.0's clock wires against the clock tree's non-default rules (twice the
 # layer's spacing) and finds 408 Metal Spacing faults on the unchanged database, at clock buffers and
-# the rails beside them (the kit's deck passed that layout), which its repair iterations would clear by
-# routing some 170 nets far from the change again. The rules' spacing is set to the layer's for this
-# routing and put back after it, so that only the nets that the change touched are routed.
+# the rails beside them (the kit's deck passed that layout). Its repair iterations would clear them by
+# routing nets far from the change again, so the rules' spacing is set to the layer's for this routing
+# and put back after it. The router still writes every clock net with such a rule back with the same
+# shapes but its vias under the rule, which the frozen comparison counts as rerouted.
 set tech [[ord::get_db] getTech]
 set relaxed {}
 foreach rule [$block getNonDefaultRules] {
