@@ -300,7 +300,7 @@ eco1-chip: chip eco1-views
 	KEEP_CLEAR="$(ECO1_CHIP_FOLDERS)" scripts/keep_build.sh $(ECO1_CHIP_STAMP) \
 	  $(foreach file,$(ECO1_CHIP_KEPT),$(PSI_CHIP_RESULTS)/$(file)) $(ECO1_CORE)/6_final.gds flow/psi_chip/fill.py
 	if [ ! -f $(ECO1_CHIP)/6_final.gds ]; then \
-	  mkdir -p $(ECO1_CHIP) && \
+	  mkdir -p $(ECO1_CHIP_FOLDERS) && \
 	  for file in $(ECO1_CHIP_KEPT); do cp $(PSI_CHIP_RESULTS)/$$file $(ECO1_CHIP)/ || exit 1; done && \
 	  $(ECO1_CHIP_ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged && \
 	  $(MAKE) psi_chip-gds PSI_CHIP_VARIANT=eco1 || exit 1; \
