@@ -262,7 +262,7 @@ ECO1_CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(RO
   CORE_LEF=$(ECO1_CORE_VIEWS)/psi_core.lef CORE_LIBS=$(ECO1_CORE_VIEWS)
 ECO1_STEP = $(ECO1_ORFS) --eval='eco1-step: ; $$(OPENROAD_CMD) $(ROOT)/flow/eco1/$$(ECO1_SCRIPT).tcl' eco1-step ECO1_SCRIPT
 
-.PHONY: eco1-synth eco1-core eco1-views eco1-chip
+.PHONY: eco1-synth eco1-core eco1-views eco1-chip images-eco1
 
 # the patched RTL synthesised as release 1.0's was, for the equivalence of the ECO's netlist
 eco1-synth: eco1-sources
@@ -276,19 +276,22 @@ eco1-synth: eco1-sources
 # and GDS; fill over the partition is drawn at the top, as for release 1.0, and density is judged there
 eco1-core: final
 	KEEP_CLEAR="$(ECO1_FOLDERS)" scripts/keep_build.sh $(ECO1_CORE_STAMP) \
-	  $(PSI_CORE_RESULTS)/6_final.odb $(PSI_CORE_RESULTS)/6_final.sdc $(sort $(wildcard flow/eco1/*))
+	  $(PSI_CORE_RESULTS)/6_final.odb $(PSI_CORE_RESULTS)/6_final.sdc $(sort $(wildcard flow/eco1/eco_*.tcl))
 	if [ ! -f $(ECO1_CORE)/6_final.gds ]; then \
 	  mkdir -p $(ECO1_CORE) && \
 	  cp $(PSI_CORE_RESULTS)/6_final.odb $(ECO1_CORE)/5_0_start.odb && \
 	  cp $(PSI_CORE_RESULTS)/6_final.sdc $(ECO1_CORE)/5_0_start.sdc && \
 	  $(ECO1_STEP)=eco_place && $(ECO1_STEP)=eco_route && $(ECO1_STEP)=eco_timing && \
-	  PSI_IMAGE_ODB=$(ECO1_CORE)/5_route.odb PSI_IMAGE_PNG=$(ECO1_CORE)/eco_change.png \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -gui flow/eco1/change_image.tcl && \
 	  cp $(ECO1_CORE)/5_0_start.sdc $(ECO1_CORE)/5_route.sdc && \
 	  $(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  $(ECO1_ORFS) do-gds || exit 1; \
 	fi
 	scripts/promote_stamp.sh $(ECO1_CORE_STAMP)
+
+# picture of the changed region in doc/images, from the ECO's final database
+images-eco1:
+	PSI_IMAGE_ODB=$(ECO1_CORE)/6_final.odb PSI_IMAGE_PNG=doc/images/psi_core_eco1_change.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -gui flow/eco1/change_image.tcl
 
 eco1-views: eco1-core
 	$(MAKE) psi_core-views PSI_CORE_VARIANT=eco1 PSI_CORE_VIEWS=$(ECO1_CORE_VIEWS)
@@ -315,10 +318,24 @@ ECO1_CHECKS = PSI_CORE_VARIANT=eco1 PSI_CHIP_VARIANT=eco1 PSI_CORE_VIEWS=$(ECO1_
   FLAT_TIMING=build/flat_timing/eco1 CORE_SIGNOFF_OUT=$(ECO1_SIGNOFF_CORE) CHIP_SIGNOFF_OUT=$(ECO1_SIGNOFF_CHIP) \
   RESET_X_RTL=$(ECO1_SOURCES)/rtl RESET_X_OUT=build/reset_x/eco1 \
   PSI_CORE_CHECK_ODB=$(ECO1_CORE)/6_final.odb CLOCK_GATES=build/clock_gates/eco1
-ECO1_PROJECT_CHECKS = reset-x scan-shift sram-check utilization-eco1 flat-timing idle-power clock-gates current-density
+ECO1_PROJECT_CHECKS = eco1-chip-frozen reset-x scan-shift sram-check utilization-eco1 flat-timing idle-power clock-gates current-density
 ECO1_MBIST_TIMED_LOG = build/mbist_timed/eco1/mbist_timed.log
 
-.PHONY: utilization-eco1 mbist-timed-eco1 signoff-eco1 release-eco1 handoff-eco1 release-1.1
+.PHONY: eco1-chip-frozen utilization-eco1 mbist-timed-eco1 signoff-eco1 release-eco1 handoff-eco1 release-1.1
+
+# the chip's database, netlists and parasitics in release 1.1 are release 1.0's files, byte for byte
+ECO1_CHIP_START = $(PSI_CHIP_WORK)/results/ihp-sg13g2/psi_chip/base
+
+eco1-chip-frozen:
+	status=0; \
+	for file in $(ECO1_CHIP_KEPT); do \
+	  if cmp -s $(ECO1_CHIP_START)/$$file $(ECO1_CHIP)/$$file; then \
+	    echo "pass  $$file equals release 1.0's"; \
+	  else \
+	    echo "FAIL  $$file differs from release 1.0's, or is missing"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # the ECO's partition has no placement stage of its own, so utilization is read on its final database
 utilization-eco1:

@@ -14,27 +14,11 @@ synth = "build/psi_chip/results/ihp-sg13g2/psi_chip/$chip_variant/1_2_yosys.v"
 odb = "build/psi_chip/results/ihp-sg13g2/psi_chip/$chip_variant/6_final.odb"
 gds = "build/psi_chip/results/ihp-sg13g2/psi_chip/$chip_variant/6_final.gds"
 
-# the chip's own database is release 1.0's, netlist and all
-[frozen]
-start = "build/psi_chip/results/ihp-sg13g2/psi_chip/base/6_final.odb"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "clock_tree", "placement"]
-
-# the ECO's own bounds; every target of release 1.0 stays in the included limits
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 100
-
-[[goal]]
-figure = "cells_removed"
-max = 20
-
-[[goal]]
-figure = "nets_rerouted"
-max = 300
+# The chip's database, netlist and parasitics are release 1.0's files, byte for byte, which make
+# eco1-chip-frozen holds. signoff's frozen check cannot judge them: it refuses a start equal to the final
+# database ("frozen.start is the final layout itself"), reads the chip's DEF without the bond pads' LEF,
+# and finds the flow's netlist without the bond pads. The chip therefore has no [frozen] table and no
+# ECO goals, whose figures only that check gives.
 
 # clocks and port budgets that the locked limits leave open
 [[timing.clock]]
