@@ -317,7 +317,8 @@ ECO1_SIGNOFF_CHIP = build/signoff/psi_chip_eco1
 ECO1_CHECKS = PSI_CORE_VARIANT=eco1 PSI_CHIP_VARIANT=eco1 PSI_CORE_VIEWS=$(ECO1_CORE_VIEWS) \
   FLAT_TIMING=build/flat_timing/eco1 CORE_SIGNOFF_OUT=$(ECO1_SIGNOFF_CORE) CHIP_SIGNOFF_OUT=$(ECO1_SIGNOFF_CHIP) \
   RESET_X_RTL=$(ECO1_SOURCES)/rtl RESET_X_OUT=build/reset_x/eco1 \
-  PSI_CORE_CHECK_ODB=$(ECO1_CORE)/6_final.odb CLOCK_GATES=build/clock_gates/eco1
+  PSI_CORE_CHECK_ODB=$(ECO1_CORE)/6_final.odb CLOCK_GATES=build/clock_gates/eco1 \
+  PSI_CHECK_SYNTH_ODB=$(ECO1_SYNTH_RESULTS)/1_synth.odb
 ECO1_PROJECT_CHECKS = eco1-chip-frozen reset-x scan-shift sram-check utilization-eco1 flat-timing idle-power clock-gates current-density
 ECO1_MBIST_TIMED_LOG = build/mbist_timed/eco1/mbist_timed.log
 

@@ -293,14 +293,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 check [expr { [llength $high_pins] == 0 }] "signal pins placed on Metal1 to $top_signal_layer ($high_pins)"
+# routed databases only; the shapes are walked path by path, since this build's Tcl has no list of them
 set high_wires 0
+set path_itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   if { [$net getSigType] != "SIGNAL" || [$net getWire] == "NULL" } {
     continue
   }
-  foreach shape [odb::getWireShapes [$net getWire]] {
-    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level } {
-      incr high_wires
+  $path_itr begin [$net getWire]
+  while { [$path_itr getNextPath $path] } {
+    while { [$path_itr getNextShape $path_shape] } {
+      if { ![[$path_shape cget -shape] isVia] && [[$path_shape cget -layer] getRoutingLevel] > $top_level } {
+        incr high_wires
+      }
     }
   }
 }
