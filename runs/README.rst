@@ -25,6 +25,7 @@ r11    5            GDS, release bars       -0.314     -1.14      +0.070     0  
 r13    5            GDS, partition slack    -0.134     -0.17      +0.069     0         0      see r11
 r14    5            GDS, release            +0.223     0.00       +0.069     0         0      see r14
 r15    5            GDS, release, hand-off  +0.223     0.00       +0.069     0         0      see r15
+r16    5            ECO, release, hand-off  +0.231     0.00       +0.069     0         0      see r16
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
@@ -42,3 +43,4 @@ Records:
 * r11_balanced_tree.rst: the balanced tree through a whole build, insertion delay 3.298 ns and skew 0.425 ns over both levels, the timed memory test passing at both corners, and the partition's misses on one setup path and one macro pin's slew.
 * r14_release.rst: the first clean ``make signoff`` of the routing ECO of trial e4 with both levels signed off, recorded and under the release bars, every project check passing, and the hand-off after a fix to the views' clock-slew indices.
 * r15_release.rst: release 1.0, ``make signoff``, ``make release`` and ``make handoff`` in one go from a fresh clone of commit 8370ba6, each passing, with r14's figures; the kit's density deck on the whole chip by hand.
+* r16_release_1_1.rst: release 1.1, ``THRESHOLD`` made inclusive by an ECO of 68 cells on release 1.0's routed partition, signed off at both levels against release 1.0's databases, with its project checks and hand-off.

@@ -110,3 +110,5 @@ Not run, and known limits
 * The standard cells' setup and hold in the timed memory test: Icarus 13 ignores them; static timing covers them at the same corners.
 * The chip's SPEF and GDS carry their time of writing, so they are not compared byte for byte with r14's; the chip's netlist and DEF figures are equal.
 * Mutants of bench seed 3 (25 of 30, below the bar) stand as listed in runs/r09_idle_power.rst; r15 ran the default seed only.
+
+Correction, from run r16: the chip's DRC in ``signoff`` runs the kit's density deck on the whole chip GDS, partition included (its report reads "ran 863 KLayout rules, density"), so density over the partition was judged in r15's chip sign-off as well. Only the main deck treats the partition as a black box. runs/r16_release_1_1.rst gives the run that showed it.

@@ -1,5 +1,5 @@
 # picture of the changed region of the partition: the new cells and their nets highlighted over the
-# routed start, with the supply grid hidden
+# placed start cells, with the other wires, the supply grid and the filler cells hidden
 read_db $::env(PSI_IMAGE_ODB)
 set block [ord::get_db_block]
 
@@ -8,6 +8,8 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
 
 select -type Inst -name eco1_* -highlight 0
 select -type Net -name eco1_* -highlight 1
@@ -29,5 +31,5 @@ set area [list [expr { [ord::dbu_to_microns [tcl::mathfunc::min {*}$xs]] - $marg
   [expr { [ord::dbu_to_microns [tcl::mathfunc::min {*}$ys]] - $margin }] \
   [expr { [ord::dbu_to_microns [tcl::mathfunc::max {*}$xs]] + $margin }] \
   [expr { [ord::dbu_to_microns [tcl::mathfunc::max {*}$ys]] + $margin }]]
-save_image -area $area -width 1600 $::env(PSI_IMAGE_PNG)
+save_image -area $area -width 1200 $::env(PSI_IMAGE_PNG)
 puts "change image: $::env(PSI_IMAGE_PNG), area $area um"
