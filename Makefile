@@ -9,7 +9,7 @@ SRAM_SLACK_NS ?= 0.5
 SRAM_CHECK_STAGE ?= 4_cts
 CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl flow/psi_core/*.mk flow/psi_core/constraints/*.sdc))
 
-.PHONY: ci model cases cases-check cases-eco1 cases-check-eco1 eco1-sources bench-eco1 bench early-core early-chip floorplan-check sram-structure sram-check \
+.PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
   reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff release handoff clock-gates mbist-timed clean
 
 # reference model and its cases
@@ -22,27 +22,10 @@ cases:
 cases-check:
 	python3 model/gen_cases.py --check tests/cases
 
-# release 1.1 cases, in a folder of their own beside release 1.0's
-cases-eco1:
-	python3 model/gen_cases.py --release 1.1 --out tests/cases/release_1_1
-
-cases-check-eco1:
-	python3 model/gen_cases.py --release 1.1 --check tests/cases/release_1_1
-
 # bench, coverage and mutants on the RTL
 bench:
 	signoff run signoff/psi_chip.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/psi_chip.bench
 	signoff run signoff/psi_core.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/psi_core.bench
-
-# release 1.1 sources: the frozen rtl and tb with the ECO's patches, and its bench on them
-ECO1_SOURCES = build/eco1/src
-
-eco1-sources:
-	scripts/eco1_sources.sh $(ECO1_SOURCES)
-
-bench-eco1: eco1-sources
-	signoff run signoff/psi_chip_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/psi_chip_eco1.bench
-	signoff run signoff/psi_core_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/psi_core_eco1.bench
 
 # partition through global placement
 CORE_STAMP = $(PSI_CORE_WORK)/.inputs-$(PSI_CORE_VARIANT).sha256
@@ -90,7 +73,7 @@ RESET_X_OUT ?= build/reset_x/sim
 reset-x:
 	scripts/check_reset_x.sh $(RESET_X_RTL) $(RESET_X_OUT)
 
-ci: model cases-check cases-check-eco1 bench bench-eco1 reset-x floorplan-check sram-structure early-core early-chip
+ci: model cases-check bench reset-x floorplan-check sram-structure early-core early-chip
 
 # full build and sign-off, outside CI
 cts: keep-core
@@ -242,138 +225,3 @@ handoff:
 
 clean:
 	rm -rf build/psi_core build/psi_chip build/signoff
-
-# release 1.1: an ECO on release 1.0's routed partition, views of the new partition, and the chip's
-# layout merged again around them from the chip's own unchanged database
-ECO1_CORE = $(PSI_CORE_WORK)/results/ihp-sg13g2/psi_core/eco1
-ECO1_CORE_VIEWS = $(ROOT)/build/psi_core/views_eco1
-ECO1_CHIP = $(PSI_CHIP_WORK)/results/ihp-sg13g2/psi_chip/eco1
-ECO1_SYNTH_RESULTS = $(PSI_CORE_WORK)/results/ihp-sg13g2/psi_core/eco1_synth
-ECO1_CORE_STAMP = $(PSI_CORE_WORK)/.inputs-eco1.sha256
-ECO1_CHIP_STAMP = $(PSI_CHIP_WORK)/.inputs-eco1.sha256
-ECO1_SYNTH_STAMP = $(PSI_CORE_WORK)/.inputs-eco1_synth.sha256
-ECO1_FOLDERS = $(foreach kind,results logs reports objects,$(PSI_CORE_WORK)/$(kind)/ihp-sg13g2/psi_core/eco1)
-ECO1_SYNTH_FOLDERS = $(foreach kind,results logs reports objects,$(PSI_CORE_WORK)/$(kind)/ihp-sg13g2/psi_core/eco1_synth)
-ECO1_CHIP_FOLDERS = $(foreach kind,results logs reports objects,$(PSI_CHIP_WORK)/$(kind)/ihp-sg13g2/psi_chip/eco1)
-ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/psi_core/config.mk \
-  WORK_HOME=$(PSI_CORE_WORK) FLOW_VARIANT=eco1 NUM_CORES=4 PSI_ECO_FILL_HALO=8 PSI_ECO_SETUP_MARGIN=0.3
-ECO1_CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/psi_chip/config.mk \
-  WORK_HOME=$(PSI_CHIP_WORK) FLOW_VARIANT=eco1 PSI_CORE_VARIANT=eco1 \
-  CORE_LEF=$(ECO1_CORE_VIEWS)/psi_core.lef CORE_LIBS=$(ECO1_CORE_VIEWS)
-ECO1_STEP = $(ECO1_ORFS) --eval='eco1-step: ; $$(OPENROAD_CMD) $(ROOT)/flow/eco1/$$(ECO1_SCRIPT).tcl' eco1-step ECO1_SCRIPT
-
-.PHONY: eco1-synth eco1-core eco1-views eco1-chip images-eco1
-
-# the patched RTL synthesised as release 1.0's was, for the equivalence of the ECO's netlist
-eco1-synth: eco1-sources
-	KEEP_CLEAR="$(ECO1_SYNTH_FOLDERS)" scripts/keep_build.sh $(ECO1_SYNTH_STAMP) \
-	  $(sort $(wildcard $(ECO1_SOURCES)/rtl/*.v)) flow/psi_core/config.mk flow/psi_core/constraints/psi_core_flow.sdc
-	$(PSI_CORE_ORFS) FLOW_VARIANT=eco1_synth \
-	  VERILOG_FILES="$(filter-out %/psi_chip.v,$(sort $(wildcard $(ROOT)/$(ECO1_SOURCES)/rtl/*.v)))" synth
-	scripts/promote_stamp.sh $(ECO1_SYNTH_STAMP)
-
-# the change placed, routed and repaired on release 1.0's final database, then the flow's final report
-# and GDS; fill over the partition is drawn at the top, as for release 1.0, and density is judged there
-eco1-core: final
-	KEEP_CLEAR="$(ECO1_FOLDERS)" scripts/keep_build.sh $(ECO1_CORE_STAMP) \
-	  $(PSI_CORE_RESULTS)/6_final.odb $(PSI_CORE_RESULTS)/6_final.sdc $(sort $(wildcard flow/eco1/eco_*.tcl))
-	if [ ! -f $(ECO1_CORE)/6_final.gds ]; then \
-	  mkdir -p $(ECO1_CORE) && \
-	  cp $(PSI_CORE_RESULTS)/6_final.odb $(ECO1_CORE)/5_0_start.odb && \
-	  cp $(PSI_CORE_RESULTS)/6_final.sdc $(ECO1_CORE)/5_0_start.sdc && \
-	  $(ECO1_STEP)=eco_place && $(ECO1_STEP)=eco_route && $(ECO1_STEP)=eco_timing && \
-	  cp $(ECO1_CORE)/5_0_start.sdc $(ECO1_CORE)/5_route.sdc && \
-	  $(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
-	  $(ECO1_ORFS) do-gds || exit 1; \
-	fi
-	scripts/promote_stamp.sh $(ECO1_CORE_STAMP)
-
-# picture of the changed region in doc/images, from the ECO's final database
-images-eco1:
-	PSI_IMAGE_ODB=$(ECO1_CORE)/6_final.odb PSI_IMAGE_PNG=doc/images/psi_core_eco1_change.png \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -gui flow/eco1/change_image.tcl
-
-eco1-views: eco1-core
-	$(MAKE) psi_core-views PSI_CORE_VARIANT=eco1 PSI_CORE_VIEWS=$(ECO1_CORE_VIEWS)
-
-# the chip's database, netlist and parasitics are release 1.0's; only its layout takes the new partition
-ECO1_CHIP_KEPT = 1_2_yosys.v 1_synth.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc
-
-eco1-chip: chip eco1-views
-	KEEP_CLEAR="$(ECO1_CHIP_FOLDERS)" scripts/keep_build.sh $(ECO1_CHIP_STAMP) \
-	  $(foreach file,$(ECO1_CHIP_KEPT),$(PSI_CHIP_RESULTS)/$(file)) $(ECO1_CORE)/6_final.gds flow/psi_chip/fill.py
-	if [ ! -f $(ECO1_CHIP)/6_final.gds ]; then \
-	  mkdir -p $(ECO1_CHIP_FOLDERS) && \
-	  for file in $(ECO1_CHIP_KEPT); do cp $(PSI_CHIP_RESULTS)/$$file $(ECO1_CHIP)/ || exit 1; done && \
-	  $(ECO1_CHIP_ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged && \
-	  $(MAKE) psi_chip-gds PSI_CHIP_VARIANT=eco1 || exit 1; \
-	fi
-	scripts/promote_stamp.sh $(ECO1_CHIP_STAMP)
-
-# sign-off of release 1.1 at both levels, recorded, then the project's own checks on the ECO's
-# databases and netlists, with the timed memory test beside them as for release 1.0
-ECO1_SIGNOFF_CORE = build/signoff/psi_core_eco1
-ECO1_SIGNOFF_CHIP = build/signoff/psi_chip_eco1
-ECO1_CHECKS = PSI_CORE_VARIANT=eco1 PSI_CHIP_VARIANT=eco1 PSI_CORE_VIEWS=$(ECO1_CORE_VIEWS) \
-  FLAT_TIMING=build/flat_timing/eco1 CORE_SIGNOFF_OUT=$(ECO1_SIGNOFF_CORE) CHIP_SIGNOFF_OUT=$(ECO1_SIGNOFF_CHIP) \
-  RESET_X_RTL=$(ECO1_SOURCES)/rtl RESET_X_OUT=build/reset_x/eco1 \
-  PSI_CORE_CHECK_ODB=$(ECO1_CORE)/6_final.odb CLOCK_GATES=build/clock_gates/eco1 \
-  PSI_CHECK_SYNTH_ODB=$(ECO1_SYNTH_RESULTS)/1_synth.odb
-ECO1_PROJECT_CHECKS = eco1-chip-frozen reset-x scan-shift sram-check utilization-eco1 flat-timing idle-power clock-gates current-density
-ECO1_MBIST_TIMED_LOG = build/mbist_timed/eco1/mbist_timed.log
-
-.PHONY: eco1-chip-frozen utilization-eco1 mbist-timed-eco1 signoff-eco1 release-eco1 handoff-eco1 release-1.1
-
-# the chip's database, netlists and parasitics in release 1.1 are release 1.0's files, byte for byte
-ECO1_CHIP_START = $(PSI_CHIP_WORK)/results/ihp-sg13g2/psi_chip/base
-
-eco1-chip-frozen:
-	status=0; \
-	for file in $(ECO1_CHIP_KEPT); do \
-	  if cmp -s $(ECO1_CHIP_START)/$$file $(ECO1_CHIP)/$$file; then \
-	    echo "pass  $$file equals release 1.0's"; \
-	  else \
-	    echo "FAIL  $$file differs from release 1.0's, or is missing"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
-
-# the ECO's partition has no placement stage of its own, so utilization is read on its final database
-utilization-eco1:
-	$(MAKE) psi_core-check-floorplan PSI_CORE_VARIANT=eco1 PSI_CORE_CHECK_ODB=$(ECO1_CORE)/6_final.odb
-
-mbist-timed-eco1:
-	PSI_MBIST_TIMED_CORE=$(ECO1_CORE) PSI_MBIST_TIMED_CHIP=$(ECO1_CHIP) PSI_MBIST_TIMED_WORK=$(ROOT)/build/mbist_timed/eco1 \
-	  PSI_MBIST_TIMED_BENCH=$(ROOT)/$(ECO1_SOURCES)/tb/psi_chip_tb.sv scripts/mbist_timed.sh
-
-signoff-eco1: eco1-chip eco1-synth
-	status=0; \
-	mkdir -p $(dir $(ECO1_MBIST_TIMED_LOG)); \
-	( PSI_MBIST_TIMED_PARASITICS=flow $(MAKE) mbist-timed-eco1 > $(ECO1_MBIST_TIMED_LOG) 2>&1 ) & timed=$$!; \
-	signoff run signoff/psi_core_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO1_SIGNOFF_CORE) || status=1; \
-	signoff run signoff/psi_chip_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO1_SIGNOFF_CHIP) || status=1; \
-	for check in $(ECO1_PROJECT_CHECKS); do \
-	  $(MAKE) $$check $(ECO1_CHECKS) || { echo "project check $$check failed"; status=1; }; \
-	done; \
-	wait $$timed || { echo "project check mbist-timed failed"; status=1; }; \
-	grep -E '^(FAIL|FIGURE|mbist_timed|timing checks)' $(ECO1_MBIST_TIMED_LOG) || { echo "project check mbist-timed printed no verdict"; status=1; }; \
-	exit $$status
-
-release-eco1:
-	status=0; \
-	signoff run signoff/psi_core_eco1.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release/psi_core_eco1 || status=1; \
-	signoff run signoff/psi_chip_eco1.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release/psi_chip_eco1 || status=1; \
-	exit $$status
-
-HANDOFF_RUN_ECO1 ?= r16
-
-handoff-eco1:
-	$(MAKE) handoff $(ECO1_CHECKS) HANDOFF_RUN=$(HANDOFF_RUN_ECO1) HANDOFF_OUT=build/handoff_eco1 \
-	  HANDOFF_WORK=build/handoff_eco1_work HANDOFF_CORE_TOML=signoff/psi_core_eco1.toml HANDOFF_CHIP_TOML=signoff/psi_chip_eco1.toml
-
-# release 1.1 from a clean checkout: release 1.0's databases, the ECO, its recorded sign-off and the
-# project's checks, the release bars, and the hand-off of its views
-release-1.1:
-	$(MAKE) signoff-eco1
-	$(MAKE) release-eco1
-	$(MAKE) handoff-eco1

@@ -60,7 +60,7 @@
       "+test=gating",
       "+test=stress",
       "+test=resets",
-      "+test=config",
+      "+test=config +threshold_peaks",
       "+test=frames",
       "+test=dense",
       "+test=errors",

@@ -43,8 +43,8 @@ module psi_peak (
     wire signed [15:0] amp = fi_amp;
     // both thresholds and both left neighbours are compared at once, and the pixel 0 tests select last
     wire               first_slot = (fi_x == 10'd0);
-    wire               above_new = (amp > $signed(threshold));
-    wire               above_line = (amp > line_threshold);
+    wire               above_new = (amp >= $signed(threshold));
+    wire               above_line = (amp >= line_threshold);
     wire               above_threshold = (above_new & load_setting) | (above_line & ~load_setting);
     wire               above_left = first_slot ? (amp != -16'sd32768) : (amp > previous_amp);
     wire               rising = above_threshold && above_left;
