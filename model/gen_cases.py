@@ -154,6 +154,37 @@ def flush_idle(stim, starts, extra=400):
     stim.idle_until(starts[-1] + 5 * period + extra)
 
 
+class Noise:
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+
+    def line(self, line):
+        return [self.random.getrandbits(32) for x in range(m.LINE_PIXELS)]
+
+
+class Lines:
+    def __init__(self, lines):
+        self.lines = lines
+
+    def line(self, line):
+        return self.lines[line]
+
+
+def frame_end_after(line, idle=3):
+    return {line: lambda s: (s.idle(idle), s.control(m.CONTROL_FRAME_END))}
+
+
+# a(x) follows the residual of the centre line, and every local maximum is a peak
+def observation_settings(stim):
+    for j, value in enumerate((0, 0, 127, 0, 0)):
+        stim.write(m.ADDR_VCOEF + j, value)
+    for i in range(FILTER_TAPS):
+        stim.write(m.ADDR_HCOEF + i, 1 if i == FILTER_TAPS // 2 else 0)
+    stim.write(m.ADDR_AMP_SHIFT, 0)
+    stim.write(m.ADDR_THRESHOLD, 0x8000)
+    stim.idle(40)
+
+
 COUNTER_READS = (m.ADDR_STATUS, m.ADDR_DROPPED_PIXELS, m.ADDR_DROPPED_RECORDS,
                  m.ADDR_SUPPRESSED_PEAKS, m.ADDR_LINE_COUNT, m.ADDR_FRAME_COUNT)
 
@@ -344,8 +375,36 @@ def case_resets():
     starts = stim.frame(scene, 6, 100, after_line={5: lambda s: s.control(m.CONTROL_FRAME_END)})
     flush_idle(stim, starts)
     stim.reads(COUNTER_READS)
+
+    # receiver and transmitter resets that cut the fifth line of a frame of random lines, each
+    # followed by a frame of six lines, which must not see the cut pass
+    observation_settings(stim)
+    noise = Noise(3737)
+    for bits in (m.CONTROL_RESET_RX, m.CONTROL_RESET_TX):
+        lines = Lines([noise.line(i) for i in range(5)])
+        pixel = quiet_cut(lines, bits)
+        stim.frame(lines, 5, 20, inside={4: {pixel: lambda s, bits=bits: s.control(bits)}})
+        stim.idle(80)
+        starts = stim.frame(noise, 6, 20, after_line=frame_end_after(5))
+        flush_idle(stim, starts)
+        stim.reads((m.ADDR_FRAME_COUNT, m.ADDR_STATUS))
     stim.idle(100)
     return stim, PIX_PERIOD_NS
+
+
+# The cut pass keeps the records that psi_peak decided before the reset reached it. The first pixel
+# from 200 on before which the cut leaves no record in doubt is taken.
+def quiet_cut(lines, bits):
+    for pixel in range(200, 400):
+        trial = Stim()
+        trial.idle(40)
+        observation_settings(trial)
+        trial.frame(lines, 5, 20, inside={4: {pixel: lambda s: s.control(bits)}})
+        trial.idle(200)
+        if not any(m.run_model(trial.words, FILTER_TAPS, period).ambiguities
+                   for period in (PIX_PERIOD_NS, CORE_PERIOD_NS)):
+            return pixel
+    raise AssertionError("no cut without a record in doubt")
 
 
 def case_config():
@@ -498,6 +557,40 @@ def case_frames():
     starts = stim.frame(scene, 1, blank, inside={0: {1000: lambda s: s.control(m.CONTROL_FRAME_END)}})
     stim.idle_until(starts[-1] + 6 * 1100)
     stim.reads((m.ADDR_FRAME_COUNT, m.ADDR_LINE_COUNT, m.ADDR_STATUS))
+    stim.idle(100)
+
+    # Frames of five lines 1,040 cycles apart, each 9,494 cycles after the one before. The measured
+    # line period of 1,196 core cycles is 0.78 ns short, and the lines' phase against the core clock
+    # steps by 0.7 ns from frame to frame, so in at least one frame the last line's period measures
+    # 1,197 cycles.
+    observation_settings(stim)
+    noise = Noise(3838)
+    base = stim.now()
+    for number in range(13):
+        stim.idle_until(base + number * 9494)
+        stim.frame(noise, 5, 16, after_line=frame_end_after(4))
+    stim.idle_until(base + 13 * 9494)
+
+    # last lines longer than their period, with a gap of 11 and of 8 cycles at pixel 500 and the
+    # frame end as the next beat after pixel 1023, so the first pass waits for the line's blanking
+    for gap in (11, 8):
+        inside = {4: {500: lambda s, gap=gap: s.idle(gap)}}
+        starts = stim.frame(noise, 5, 12, inside=inside, after_line=frame_end_after(4, 0))
+        flush_idle(stim, starts)
+
+    # A line whose first pixel comes 2 core cycles after the last pass has released pixel 1023, then
+    # a frame start and a frame. With 22 idle cycles the line period is within 0.1 ns of 1,203 core
+    # cycles, so the passes end within about a core cycle of the model's time.
+    stim.frame(noise, 3, 22, after_line=frame_end_after(2))
+    passes_end = m.run_model(stim.words, FILTER_TAPS, PIX_PERIOD_NS).flush[1]
+    stim.idle_until(math.ceil(passes_end + 2 * CORE_PERIOD_NS / PIX_PERIOD_NS))
+    stim.line(noise.line(3))
+    stim.idle(5)
+    stim.control(m.CONTROL_FRAME_START)
+    stim.idle(20)
+    starts = stim.frame(noise, 3, 20, after_line=frame_end_after(2))
+    flush_idle(stim, starts)
+    stim.reads((m.ADDR_FRAME_COUNT, m.ADDR_DROPPED_PIXELS))
     stim.idle(100)
     return stim, PIX_PERIOD_NS
 
@@ -839,13 +932,8 @@ def case_gating():
 CASES["gating"] = case_gating
 
 
-# release 1.1
-# A pixel at exactly THRESHOLD is a peak from release 1.1 on. The release's own cases are those of
-# release 1.0 whose records or replies change, and the config case gains a frame of peaks at and
-# one below the threshold.
-
-RELEASE_FOLDERS = {"1.1": "release_1_1"}
-
+# peaks at the threshold
+# The config case gains frames whose target peaks lie at, one below and far from THRESHOLD.
 
 def frame_amplitudes(lines, settings):
     pairs = [[m.pixel_phase(word) for word in words] for words in lines]
@@ -904,10 +992,10 @@ def pixel_beat(stim, start, pixel):
     raise AssertionError((start, pixel))
 
 
-# kept and older give the outcome that releases 1.1 and 1.0 must have, None where the model decides
-def threshold_target(stim, start, line, pixel, amplitude, threshold, kept=None, older=None):
+# kept gives the outcome that the target must have, None where the model decides
+def threshold_target(stim, start, line, pixel, amplitude, threshold, kept=None):
     beat = pixel_beat(stim, start, pixel)
-    stim.threshold_peaks.append((beat, line, pixel, amplitude, m.signed(threshold & 0xFFFF, 16), kept, older))
+    stim.threshold_peaks.append((beat, line, pixel, amplitude, m.signed(threshold & 0xFFFF, 16), kept))
 
 
 def threshold_frame(stim):
@@ -959,7 +1047,7 @@ def threshold_frame(stim):
 
 # uniform frames
 # Every pixel has the same samples, so every residual and every amplitude is 0, whatever the settings.
-# Each line then has one peak, at pixel 0, which passes THRESHOLD 0 in release 1.1 only.
+# Each line then has one peak, at pixel 0, which passes THRESHOLD 0 and below.
 UNIFORM_PIXEL = 0x78587898
 
 # THRESHOLD writes for received line n: in the blanking before it, as the packet word just ahead of its
@@ -1008,7 +1096,7 @@ def uniform_targets(stim, starts, loaded, lines):
     last = len(loaded) - 1
     for line in range(lines):
         threshold = m.signed(loaded[min(line + 4, last)], 16)
-        threshold_target(stim, starts[line], line, 0, 0, threshold, threshold <= 0, threshold < 0)
+        threshold_target(stim, starts[line], line, 0, 0, threshold, threshold <= 0)
 
 
 def uniform_frame_writes(stim):
@@ -1026,7 +1114,7 @@ def uniform_frame_reset(stim):
     stim.idle(40)
     reset = {4: {300: lambda s: s.control(m.CONTROL_RESET_PIPELINE)}}
     starts, loaded = uniform_frame(stim, 5, 0x0000, inside=reset)
-    threshold_target(stim, starts[0], 0, 0, 0, 0x0000, True, False)
+    threshold_target(stim, starts[0], 0, 0, 0, 0x0000, True)
     stim.idle(40)
     stim.reads((m.ADDR_THRESHOLD, m.ADDR_FRAME_COUNT))
 
@@ -1046,7 +1134,7 @@ def flat_scene(seed, bumps):
 
 # saturated amplitudes
 # With AMP_SHIFT at 0 the defect's amplitudes saturate at 32767 over pixels 299 to 301 of every line,
-# so THRESHOLD 0x7FFF keeps the first pixel of each plateau in release 1.1 and nothing in release 1.0.
+# so THRESHOLD 0x7FFF keeps the first pixel of each plateau.
 def saturated_frame(stim):
     settings = m.Settings(FILTER_TAPS)
     settings.amp_shift = 0
@@ -1061,8 +1149,8 @@ def saturated_frame(stim):
     for line, amplitude in enumerate(amplitudes):
         plateau = [x for x in range(m.LINE_PIXELS) if amplitude[x] == 32767]
         assert plateau == [299, 300, 301], (line, plateau)
-        threshold_target(stim, starts[line], line, 299, 32767, 0x7FFF, True, False)
-        threshold_target(stim, starts[line], line, 300, 32767, 0x7FFF, False, False)
+        threshold_target(stim, starts[line], line, 299, 32767, 0x7FFF, True)
+        threshold_target(stim, starts[line], line, 300, 32767, 0x7FFF, False)
     flush_idle(stim, starts)
 
 
@@ -1079,9 +1167,9 @@ def reset_value_frame(stim):
     stim.hold_reset(8)
     stim.idle(40)
     starts = stim.frame(scene, 5, 60, after_line={4: lambda s: (s.idle(3), s.control(m.CONTROL_FRAME_END))})
-    threshold_target(stim, starts[2], 2, 100, 256, 0x0100, True, False)
-    threshold_target(stim, starts[2], 2, 108, 256, 0x0100, False, False)
-    threshold_target(stim, starts[2], 2, 700, 255, 0x0100, False, False)
+    threshold_target(stim, starts[2], 2, 100, 256, 0x0100, True)
+    threshold_target(stim, starts[2], 2, 108, 256, 0x0100, False)
+    threshold_target(stim, starts[2], 2, 700, 255, 0x0100, False)
     flush_idle(stim, starts)
     stim.reads((m.ADDR_THRESHOLD, m.ADDR_SUPPRESSED_PEAKS, m.ADDR_FRAME_COUNT))
     stim.idle(100)
@@ -1098,10 +1186,7 @@ def case_config_threshold():
     return stim, pix_period
 
 
-RELEASE_CASES = {
-    "1.0": CASES,
-    "1.1": {"config": case_config_threshold, "dense": case_dense, "gating": case_gating},
-}
+CASES["config"] = case_config_threshold
 
 
 class LoggedChip(m.Chip):
@@ -1116,17 +1201,16 @@ class LoggedChip(m.Chip):
 
 # Each mark gives the index of the first expected record at or after its target, the target's level
 # against THRESHOLD (0 below, 1 one below, 2 at, 3 above), whether it leaves a record, and its place.
-# A target below THRESHOLD never gives a record, and one at THRESHOLD never one in release 1.0.
+# A target below THRESHOLD never gives a record.
 def threshold_marks(name, stim, chip, pix_period):
-    older = LoggedChip(FILTER_TAPS, pix_period, "1.0").run(stim.words)
+    logged = LoggedChip(FILTER_TAPS, pix_period).run(stim.words)
     records = chip.result_records()
     centres = {r.center: r for r in records}
-    older_centres = set(r.center for r in older.result_records())
-    starts = [t for t, frame, line in older.line_log]
+    starts = [t for t, frame, line in logged.line_log]
     marks = []
     problems = []
-    for beat, line, pixel, amplitude, threshold, kept, was_kept in sorted(stim.threshold_peaks):
-        t, frame, logged_line = older.line_log[bisect.bisect_right(starts, beat) - 1]
+    for beat, line, pixel, amplitude, threshold, kept in sorted(stim.threshold_peaks):
+        t, frame, logged_line = logged.line_log[bisect.bisect_right(starts, beat) - 1]
         place = (frame << 22) | (line << 10) | pixel
         difference = amplitude - threshold
         level = 2 if difference == 0 else 3 if difference > 0 else 1 if difference == -1 else 0
@@ -1134,34 +1218,19 @@ def threshold_marks(name, stim, chip, pix_period):
             name, amplitude, threshold, frame, line, pixel)
         record = centres.get(beat)
         found = record is not None and (record.word >> 22) & 0x1FFFFFF == place
-        older_found = beat in older_centres
         if logged_line != line:
             problems.append(where + " is in line %d" % logged_line)
         if found and m.signed(record.word & 0xFFFF, 16) != amplitude:
             problems.append(where + " gives amplitude %d" % m.signed(record.word & 0xFFFF, 16))
         if level < 2 and found:
             problems.append(where + " gives a record")
-        if level == 2 and found and older_found:
-            problems.append(where + " gives a record in release 1.0 too")
         if kept is not None and found != kept:
             problems.append(where + (" gives no record" if kept else " gives a record"))
-        if was_kept is not None and older_found != was_kept:
-            problems.append(where + (" gives no record" if was_kept else " gives a record") + " in release 1.0")
         index = sum(1 for r in records if r.center < beat)
         marks.append((index << 32) | (level << 30) | (found << 28) | place)
     if not any(mark >> 30 & 3 == 2 and mark >> 28 & 1 for mark in marks):
         problems.append("%s: no peak at THRESHOLD gives a record" % name)
     return marks, problems
-
-
-# a peak at THRESHOLD never replaces or drops a peak above it, so every record of release 1.0 is also one
-# of release 1.1, apart from its suppressed field
-def release_records(name, stim, chip, pix_period):
-    older = m.run_model(stim.words, FILTER_TAPS, pix_period, "1.0")
-    field = 0x3F << 16
-    newer = set(r.word & ~field for r in chip.result_records())
-    return ["%s: release 1.0 record %012x is missing in release %s" % (name, r.word, chip.release)
-            for r in older.result_records() if r.word & ~field not in newer]
 
 
 # output
@@ -1175,10 +1244,10 @@ def hex_file(path, width, entries):
             handle.write("%0*x\n" % (digits, entry))
 
 
-def model_case(name, stim, pix_period, release):
-    nominal = m.run_model(stim.words, FILTER_TAPS, pix_period, release)
+def model_case(name, stim, pix_period):
+    nominal = m.run_model(stim.words, FILTER_TAPS, pix_period)
     other_period = CORE_PERIOD_NS if pix_period != CORE_PERIOD_NS else PIX_PERIOD_NS
-    other = m.run_model(stim.words, FILTER_TAPS, other_period, release)
+    other = m.run_model(stim.words, FILTER_TAPS, other_period)
     problems = []
     for chip, period in ((nominal, pix_period), (other, other_period)):
         for t, text in chip.ambiguities:
@@ -1190,11 +1259,9 @@ def model_case(name, stim, pix_period, release):
     return nominal, problems
 
 
-def write_case(directory, name, release):
-    stim, pix_period = RELEASE_CASES[release][name]()
-    chip, problems = model_case(name, stim, pix_period, release)
-    if release != "1.0":
-        problems += release_records(name, stim, chip, pix_period)
+def write_case(directory, name):
+    stim, pix_period = CASES[name]()
+    chip, problems = model_case(name, stim, pix_period)
     if hasattr(stim, "threshold_peaks"):
         peaks, more = threshold_marks(name, stim, chip, pix_period)
         problems += more
@@ -1207,7 +1274,7 @@ def write_case(directory, name, release):
     hex_file(os.path.join(path, "stim.hex"), 36, stim.words)
     hex_file(os.path.join(path, "records.hex"), 48, [r.word for r in records])
     hex_file(os.path.join(path, "rec_time.hex"), 64,
-             [(r.center << 32) | int(r.span) for r in records])
+             [(r.center << 32) | round(r.span) for r in records])
     hex_file(os.path.join(path, "replies.hex"), 48, [word for word, mask in replies])
     hex_file(os.path.join(path, "replies_mask.hex"), 48, [mask for word, mask in replies])
     if hasattr(stim, "marks"):
@@ -1217,9 +1284,9 @@ def write_case(directory, name, release):
     return len(stim.words), len(records), len(replies)
 
 
-def generate(directory, names, release, verbose):
+def generate(directory, names, verbose):
     for name in names:
-        cycles, records, replies = write_case(directory, name, release)
+        cycles, records, replies = write_case(directory, name)
         if verbose:
             print("%-9s %7d cycles %4d records %3d replies" % (name, cycles, records, replies))
 
@@ -1235,29 +1302,13 @@ def compare(reference, generated):
             elif not filecmp.cmp(os.path.join(root, file_name), other, shallow=False):
                 differences.append("differs " + relative)
     for root, dirs, files in os.walk(reference):
-        # the folders of later releases are checked on their own
+        # the long frame has a generator and a check of its own
         if root == reference:
-            dirs[:] = [name for name in dirs if name not in RELEASE_FOLDERS.values()]
+            dirs[:] = [d for d in dirs if d != "long_frame"]
         for file_name in files:
             relative = os.path.relpath(os.path.join(root, file_name), reference)
             if not os.path.exists(os.path.join(generated, relative)):
                 differences.append("not generated " + relative)
-    return differences
-
-
-# every release 1.0 case without a folder of the release must keep its records and replies
-def unchanged_cases(release):
-    differences = []
-    for name in CASES:
-        if name in RELEASE_CASES[release]:
-            continue
-        stim, pix_period = CASES[name]()
-        before = m.run_model(stim.words, FILTER_TAPS, pix_period, "1.0")
-        after = m.run_model(stim.words, FILTER_TAPS, pix_period, release)
-        if [r.word for r in before.result_records()] != [r.word for r in after.result_records()]:
-            differences.append("records of %s change in release %s" % (name, release))
-        if before.result_replies() != after.result_replies():
-            differences.append("replies of %s change in release %s" % (name, release))
     return differences
 
 
@@ -1266,25 +1317,22 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--out")
     group.add_argument("--check")
-    parser.add_argument("--release", default="1.0", choices=sorted(RELEASE_CASES))
     parser.add_argument("--case", action="append")
     parser.add_argument("--taps", type=int, default=5, choices=sorted(m.HCOEF_RESET))
     arguments = parser.parse_args()
     global FILTER_TAPS
     FILTER_TAPS = arguments.taps
-    cases = RELEASE_CASES[arguments.release]
     for name in arguments.case or []:
-        if name not in cases:
-            parser.error("release %s has no case %s (choose from %s)"
-                         % (arguments.release, name, ", ".join(sorted(cases))))
-    names = arguments.case or list(cases)
+        if name not in CASES:
+            parser.error("no case %s (choose from %s)" % (name, ", ".join(sorted(CASES))))
+    names = arguments.case or list(CASES)
 
     if arguments.out:
-        generate(arguments.out, names, arguments.release, True)
+        generate(arguments.out, names, True)
         return 0
 
     with tempfile.TemporaryDirectory() as directory:
-        generate(directory, names, arguments.release, False)
+        generate(directory, names, False)
         reference = arguments.check
         if arguments.case:
             differences = []
@@ -1292,8 +1340,6 @@ def main():
                 differences += compare(os.path.join(reference, name), os.path.join(directory, name))
         else:
             differences = compare(reference, directory)
-            if arguments.release != "1.0":
-                differences += unchanged_cases(arguments.release)
     for line in differences:
         print(line)
     if differences:

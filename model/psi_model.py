@@ -5,7 +5,19 @@ LAST_PIXEL = LINE_PIXELS - 1
 ALIGN_GAP = 12
 SPACING = 11
 CORE_PERIOD_NS = 8.695
-RELEASES = ("1.0", "1.1")
+PASS_BLANKING = 14
+ONE_LINE_PERIOD = 16
+
+# core cycles from the pins' edge of the last slot that a peak decision needs to the decision's
+# record or count, measured on the RTL, and from the pins' edge of a CONTROL write to its soft reset
+DECISION_DELAY = 30
+LINE_END_DELAY = 36
+RESET_REACH = 5.5
+RECORD_SEND = 16
+SOFT_RESET_CYCLES = 16
+TIMING_MARGIN = 4
+FLUSH_MARGIN = 6
+FRAME_END_LEAD = 7
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 VCOEF_RESET = (8, 32, 48, 32, 8)
@@ -201,14 +213,7 @@ def filter_line(rows, vcoef, hcoef, amp_shift):
     return amplitude
 
 
-# release 1.1 takes a pixel at exactly THRESHOLD as a peak, release 1.0 only one above it
-def above_threshold(value, threshold, release="1.0"):
-    if release == "1.0":
-        return value > threshold
-    return value >= threshold
-
-
-def peak_line(amplitude, threshold, release="1.0"):
+def peak_line(amplitude, threshold):
     kept = []
     suppressions = []
     candidate = None
@@ -221,7 +226,7 @@ def peak_line(amplitude, threshold, release="1.0"):
         left = amplitude[x - 1] if x > 0 else -32768
         right = amplitude[x + 1] if x < LAST_PIXEL else -32768
         value = amplitude[x]
-        if above_threshold(value, threshold, release) and value > left and value >= right:
+        if value >= threshold and value > left and value >= right:
             if candidate is None:
                 candidate = (x, value)
             else:
@@ -309,11 +314,11 @@ class Settings:
 
 
 class Record:
-    def __init__(self, word, center, span, estimate, line, pixel):
+    def __init__(self, word, center, span, queued, line, pixel):
         self.word = word
         self.center = center
         self.span = span
-        self.estimate = estimate
+        self.queued = queued
         self.line = line
         self.pixel = pixel
         self.cancelled = False
@@ -332,7 +337,7 @@ class Frame:
         self.height = {}
         self.residual = {}
         self.flushed_last = None
-        self.flush_period = None
+        self.flush_starts = None
         self.flush_active = None
 
     def line_start(self, t, settings):
@@ -353,14 +358,30 @@ class Frame:
     def pass_start(self, n):
         if n < len(self.times) and self.times[n]:
             return self.times[n][0]
-        last = self.flushed_last
-        return self.times[last][0] + (n - last) * self.flush_period
+        return self.flush_starts[n - self.flushed_last - 1]
 
     def pass_time(self, n, x):
         if n < len(self.times) and len(self.times[n]) > x:
             return self.times[n][x]
-        last = self.flushed_last
         return self.pass_start(n) + (x * self.flush_active) / LAST_PIXEL
+
+    # The decision on pixel x waits for the slots of its right neighbour, the horizontal look-ahead
+    # and two more stages, and a record for those of its hold as well, so gaps among those slots
+    # add to the four line periods of the record's bound.
+    def ahead(self, pixel):
+        return pixel + 3 + (self.chip.taps - 1) // 2
+
+    def record_span(self, line, n, pixel):
+        ahead = min(self.ahead(pixel + SPACING), LAST_PIXEL)
+        slot = self.pass_time(n, pixel)
+        extra = self.pass_time(n, ahead) - slot - (ahead - pixel)
+        return slot - self.times[line][pixel] + extra
+
+    def decided(self, n, pixel):
+        ahead = self.ahead(pixel)
+        if ahead > LAST_PIXEL:
+            return self.pass_time(n, LAST_PIXEL) + LINE_END_DELAY / self.chip.k
+        return self.pass_time(n, ahead) + DECISION_DELAY / self.chip.k
 
     # pass n runs phase on line n, quality and unwrap on n - 1, tilt on n - 2, filter and
     # peak on n - 4, every unit with the settings that line n loaded
@@ -396,42 +417,46 @@ class Frame:
         rows = [residual[clamp(line - 2 + j, 0, last)] for j in range(5)]
         amplitude = filter_line(rows, settings.vcoef_signed(), settings.hcoef_signed(),
                                 settings.amp_shift)
-        kept, suppressions = peak_line(amplitude, signed(settings.threshold, 16), self.chip.release)
+        kept, suppressions = peak_line(amplitude, signed(settings.threshold, 16))
         if not emit:
             return kept, suppressions
         chip = self.chip
-        span = self.pass_start(n) - self.times[line][0]
         for pixel, value, suppressed in kept:
             word = defect_word(self.number, line, pixel, suppressed, value)
             center = self.times[line][pixel]
-            estimate = self.pass_time(n, min(pixel + SPACING + 6, LAST_PIXEL)) + 40
-            chip.add_record(Record(word, center, span, estimate, line, pixel))
-            offset_line = center - self.times[line][0]
-            offset_pass = self.pass_time(n, pixel) - self.pass_start(n)
-            if abs(offset_line - offset_pass) > 3:
-                chip.ambiguous(center, "record latency of line %d pixel %d is not set by the line periods" % (line, pixel))
+            queued = self.decided(n, pixel + SPACING)
+            chip.add_record(Record(word, center, self.record_span(line, n, pixel), queued, line, pixel))
         for pixel in suppressions:
-            chip.add_suppression(self.pass_time(n, pixel))
+            chip.add_suppression(self.decided(n, pixel))
         return kept
 
     def complete_pass(self, n):
         self.run_pass(n, self.settings[n], n, True)
 
+    # Pass last + p starts the period of line last + 1 - p after pass last + p - 1, or after line
+    # last for p = 1, and the second line's period stands in for the lines that the frame lacks.
+    # A pass never starts within PASS_BLANKING core cycles of the last slot before it.
     def flush(self, chip_k):
         last = self.complete_lines() - 1
         self.flushed_last = last
         start = self.times[last][0]
         active = self.times[last][LAST_PIXEL] - start
         if last >= 1:
-            period = start - self.times[last - 1][0]
+            intervals = [self.times[line][0] - self.times[line - 1][0]
+                         for line in (max(last + 1 - p, 1) for p in range(1, 5))]
         else:
-            period = active + round(16 / chip_k)
-        self.flush_period = period
+            intervals = [active + ONE_LINE_PERIOD / chip_k] * 4
+        end = self.times[last][LAST_PIXEL]
+        self.flush_starts = []
+        for interval in intervals:
+            start = max(start + interval, end + PASS_BLANKING / chip_k)
+            self.flush_starts.append(start)
+            end = start + active
         self.flush_active = active
         settings = self.settings[last]
         for n in range(last + 1, last + 5):
             self.run_pass(n, settings, last, True)
-        return start + 4 * period, start + 4 * period + active + 100
+        return end
 
     def cut_pass(self, partial):
         line = partial - 4
@@ -462,21 +487,19 @@ class LiveBit:
 
 
 class Chip:
-    def __init__(self, filter_taps=5, pix_period_ns=10.0, release="1.0"):
-        if release not in RELEASES:
-            raise ValueError("unknown release %s" % release)
-        self.release = release
+    def __init__(self, filter_taps=5, pix_period_ns=10.0):
         self.taps = filter_taps
         self.k = pix_period_ns / CORE_PERIOD_NS
         self.soft_window = math.ceil(16 / self.k) + 4
+        self.reset_lead = math.ceil(4 / self.k)
         self.records = []
         self.replies = []
         self.ambiguities = []
         self.suppression_events = []
         self.power_on(0)
 
-    # the model is untimed, so a stream whose outcome depends on cycle timing that the
-    # specification leaves open is refused rather than guessed
+    # a stream whose outcome depends on cycle timing that the model cannot place closely enough
+    # is refused rather than guessed
     def ambiguous(self, t, text):
         self.ambiguities.append((t, text))
 
@@ -511,6 +534,7 @@ class Chip:
         self.rx_reset = None
         self.pipe_reset = None
         self.tx_reset = None
+        self.reset_edge = None
         self.outstanding = []
         self.last_line_end = -1000
         self.line_start_time = -1000
@@ -520,8 +544,8 @@ class Chip:
     def add_record(self, record):
         self.records.append(record)
 
-    def add_suppression(self, estimate):
-        self.suppression_events.append([estimate, True])
+    def add_suppression(self, when, sure=True):
+        self.suppression_events.append([when, True, sure])
 
     def run(self, stim):
         for t, word in enumerate(stim):
@@ -540,6 +564,8 @@ class Chip:
             if not valid:
                 self.count_idle(t)
                 continue
+            if not packet and self.reset_edge is not None and t <= self.reset_edge + self.reset_lead:
+                self.ambiguous(t, "pixel 0 close to the start of a soft reset")
             if self.rx_reset is not None and self.rx_reset < t <= self.rx_reset + self.soft_window + 12:
                 if packet:
                     self.ambiguous(t, "packet word close to a receiver reset")
@@ -595,9 +621,10 @@ class Chip:
             self.line_pixel = 0
             self.next_first = True
         if self.line_pixel == 0:
-            if self.flush is not None and t < self.flush[1] + 30:
-                if t > self.flush[1] - 30:
-                    self.ambiguous(t, "pixel close to the start of the last pass after frame end")
+            # pixels are taken again from the 14th core cycle after the last pass's last slot
+            if self.flush is not None and t < self.flush[1] + (PASS_BLANKING + FLUSH_MARGIN) / self.k:
+                if t > self.flush[1] + (PASS_BLANKING - FLUSH_MARGIN) / self.k:
+                    self.ambiguous(t, "pixel close to the end of the passes after frame end")
                 self.discard(t)
                 self.lose_alignment(t)
                 return
@@ -649,65 +676,75 @@ class Chip:
             self.frame_end_pending = False
             self.start_flush(t, False)
 
-    def abandon(self, t, kills=False):
+    # A pass cut inside a line keeps what psi_peak decided before the cut (kill), less whatever
+    # a reset finds on its way out (send).
+    def abandon(self, kill, send=0):
         frame = self.frame
         self.frame = None
         self.frame_end_pending = False
         if frame is None or len(frame.pixels) == frame.complete_lines():
             return
 
-        # a pass cut mid-line: what left well before the cut is kept, what would come well after
-        # it is lost when the reset clears the pipeline, anything else is left open
         partial = len(frame.pixels) - 1
         line = partial - 4
         times = frame.times[partial]
+        margin = TIMING_MARGIN / self.k
+
+        def decided(pixel):
+            if min(frame.ahead(pixel), LAST_PIXEL) >= len(times):
+                return math.inf
+            return frame.decided(partial, pixel)
+
         kept, suppressions = frame.cut_pass(partial)
         for pixel, value, suppressed in kept:
-            decision = pixel + SPACING + 6
-            if decision < len(times) and times[decision] + 40 < t - 80:
+            queued = decided(pixel + SPACING)
+            if queued + send < kill - margin:
                 word = defect_word(frame.number, line, pixel, suppressed, value)
-                span = times[0] - frame.times[line][0]
-                self.add_record(Record(word, frame.times[line][pixel], span, times[decision] + 40,
-                                       line, pixel))
-            elif not kills or (decision < len(times) and times[decision] + 40 <= t + 80):
-                self.ambiguous(t, "record of line %d pixel %d in a pass cut at the reset" % (line, pixel))
+                self.add_record(Record(word, frame.times[line][pixel], frame.record_span(line, partial, pixel),
+                                       queued, line, pixel))
+            elif queued < kill + margin:
+                self.ambiguous(kill, "record of line %d pixel %d in a pass cut at the reset" % (line, pixel))
         for pixel in suppressions:
-            if times[pixel] < t - 80:
-                self.add_suppression(times[pixel])
-            elif not kills or times[pixel] <= t + 80:
-                self.ambiguous(t, "suppressed peak in a pass cut at the reset")
+            when = decided(pixel)
+            if when < kill + margin:
+                self.add_suppression(when, when < kill - margin)
 
     def start_flush(self, t, in_blanking=True):
         frame = self.frame
         last = frame.complete_lines() - 1
         self.frame = None
         self.next_first = True
-        last_start, end = frame.flush(self.k)
-        if in_blanking and t > frame.times[last][0] + frame.flush_period - 40:
+        end = frame.flush(self.k)
+        if in_blanking and t > frame.flush_starts[0] - FRAME_END_LEAD / self.k:
             self.ambiguous(t, "frame end later than the first pass after frame end")
-        self.flush = (frame, last_start, end)
+
+        self.flush = (frame, end, end + 100)
         self.flush_busy.change(t, 1, 30, 30)
-        self.flush_busy.change(end, 0, 200, 200)
+        self.flush_busy.change(end + 100, 0, 200, 200)
 
     # resets
 
-    def cancel_records(self, t, reason, keep_after=None):
+    # Records queued before kill, less the time to send them, are kept and later ones are lost,
+    # except that a transmitter reset leaves those that reach the queue after it ends (until).
+    def cancel_records(self, kill, reason, send=0, until=None):
+        margin = TIMING_MARGIN / self.k
         for record in self.records:
-            if record.cancelled or record.estimate <= t - 80:
+            if record.cancelled or record.queued + send < kill - margin:
                 continue
-            if keep_after is not None and record.estimate > keep_after:
+            if until is not None and record.queued > until + margin:
                 continue
-            if keep_after is not None or record.estimate <= t + 80:
-                self.ambiguous(t, "record of line %d pixel %d close to %s" % (record.line, record.pixel, reason))
+            if until is not None or record.queued < kill + margin:
+                self.ambiguous(kill, "record of line %d pixel %d close to %s" % (record.line, record.pixel, reason))
             else:
                 record.cancelled = True
-        if keep_after is not None:
+        if until is not None:
             return
         for event in self.suppression_events:
-            if event[1] and event[0] > t - 80:
-                if event[0] <= t + 80:
-                    self.ambiguous(t, "suppressed peak close to %s" % reason)
-                event[1] = False
+            if event[1] and event[0] >= kill - margin:
+                if event[0] < kill + margin:
+                    event[2] = False
+                else:
+                    event[1] = False
 
     def cancel_replies(self, t, reason):
         for low, high, reply in self.outstanding:
@@ -721,25 +758,40 @@ class Chip:
 
     def chip_reset(self, t):
         if not self.in_reset:
-            self.cancel_records(t, "chip reset")
+            self.cancel_records(t, "chip reset", RECORD_SEND / self.k)
             self.cancel_replies(t, "chip reset")
-            self.abandon(t, True)
+            self.abandon(t, RECORD_SEND / self.k)
             if self.flush is not None:
                 self.flush = None
             self.power_on(t)
         self.in_reset = True
         self.gap_from = t + 3
 
+    # a pixel right behind a CONTROL write may still be taken before its reset starts
+    def soft_reset_edge(self, t):
+        if self.aligned and self.line_pixel == 0:
+            self.reset_edge = t
+
+    # a receiver or transmitter reset that cuts a line resets the pipeline as well
+    def cut_line(self, t, reason):
+        self.pipe_reset = t
+        kill = t + RESET_REACH / self.k
+        self.cancel_records(kill, reason)
+        self.abandon(kill)
+
     def reset_rx(self, t):
         self.rx_reset = t
+        self.soft_reset_edge(t)
         if self.line_pixel > 0 and self.frame is not None:
-            self.abandon(t)
+            self.cut_line(t, "receiver reset")
         self.lose_alignment(t, t + self.soft_window, 12)
 
     def reset_pipeline(self, t):
         self.pipe_reset = t
-        self.cancel_records(t, "pipeline reset")
-        self.abandon(t, True)
+        self.soft_reset_edge(t)
+        kill = t + RESET_REACH / self.k
+        self.cancel_records(kill, "pipeline reset")
+        self.abandon(kill)
         if self.flush is not None:
             self.flush_busy.change(t, 0, 30, 30)
             self.flush = None
@@ -748,10 +800,12 @@ class Chip:
 
     def reset_tx(self, t):
         self.tx_reset = t
-        self.cancel_records(t, "transmitter reset", t + self.soft_window + 100)
-        self.cancel_replies(t, "transmitter reset")
+        self.soft_reset_edge(t)
         if self.line_pixel > 0 and self.frame is not None:
-            self.abandon(t)
+            self.cut_line(t, "transmitter reset")
+        kill = t + RESET_REACH / self.k
+        self.cancel_records(kill, "transmitter reset", RECORD_SEND / self.k, kill + SOFT_RESET_CYCLES / self.k)
+        self.cancel_replies(t, "transmitter reset")
         self.lose_alignment(t, t + self.soft_window, 12)
 
     # memory test
@@ -846,16 +900,21 @@ class Chip:
 
     def suppressed_value(self, t):
         total = 0
-        for when, alive in self.suppression_events:
+        for when, alive, sure in self.suppression_events:
             if alive and self.suppressed_clear < when <= t:
                 total += 1
         return min(0xFFFF, total)
 
     def suppressed_unsure(self, t):
-        for when, alive in self.suppression_events:
+        for when, alive, sure in self.suppression_events:
             if alive and (abs(when - t) < 100 or abs(when - self.suppressed_clear) < 100):
                 return True
         return False
+
+    # a count that a reset may or may not have cut stays unknown until the counter is cleared
+    def suppressed_unknown(self, t):
+        return any(alive and not sure and self.suppressed_clear < when <= t
+                   for when, alive, sure in self.suppression_events)
 
     def control(self, t, data):
         if data & CONTROL_RESET_RX:
@@ -911,7 +970,7 @@ class Chip:
         if addr == ADDR_DROPPED_RECORDS:
             return self.dropped_records, full
         if addr == ADDR_SUPPRESSED_PEAKS:
-            if self.suppressed_unsure(t) or self.line_pixel > 0:
+            if self.suppressed_unsure(t) or self.suppressed_unknown(t) or self.line_pixel > 0:
                 return 0, 0
             return self.suppressed_value(t), full
         if addr in (ADDR_LINE_COUNT, ADDR_FRAME_COUNT):
@@ -965,5 +1024,5 @@ class Chip:
         return [(word, mask) for word, mask, cancelled, t in self.replies if not cancelled]
 
 
-def run_model(stim, filter_taps=5, pix_period_ns=10.0, release="1.0"):
-    return Chip(filter_taps, pix_period_ns, release).run(stim)
+def run_model(stim, filter_taps=5, pix_period_ns=10.0):
+    return Chip(filter_taps, pix_period_ns).run(stim)

@@ -117,37 +117,25 @@ check("peaks 11 apart", m.peak_line(amplitude, 100)[0], [(200, 900, 1)])
 
 amplitude = [0] * 1024
 amplitude[200] = 101
-check("threshold is exclusive", m.peak_line(amplitude, 101)[0], [])
+check("threshold is inclusive", m.peak_line(amplitude, 101)[0], [(200, 101, 0)])
+check("threshold one above", m.peak_line(amplitude, 102)[0], [])
 
-# release 1.1 keeps a peak at exactly THRESHOLD, also at both ends of the line and below zero,
-# and never one a step below it
+# a peak at exactly THRESHOLD is kept at both ends of the line and below zero too
 amplitude = [0] * 1024
 amplitude[0] = 300
 amplitude[500] = 300
 amplitude[1023] = 300
-check("threshold at 1.0", m.peak_line(amplitude, 300, "1.0")[0], [])
-check("threshold at 1.1", m.peak_line(amplitude, 300, "1.1")[0], [(0, 300, 0), (500, 300, 0), (1023, 300, 0)])
-check("threshold one above at 1.1", m.peak_line(amplitude, 301, "1.1")[0], [])
-check("threshold one below at 1.0", m.peak_line(amplitude, 299, "1.0")[0], [(0, 300, 0), (500, 300, 0), (1023, 300, 0)])
+check("threshold at both ends", m.peak_line(amplitude, 300)[0], [(0, 300, 0), (500, 300, 0), (1023, 300, 0)])
 
 amplitude = [-40] * 1024
 amplitude[600] = -7
-check("negative threshold at 1.0", m.peak_line(amplitude, -7, "1.0")[0], [])
-check("negative threshold at 1.1", m.peak_line(amplitude, -7, "1.1")[0], [(600, -7, 0)])
+check("negative threshold", m.peak_line(amplitude, -7)[0], [(600, -7, 0)])
 
-# an at-threshold peak 8 pixels before a larger one is suppressed and counted at 1.1 only
+# a peak at THRESHOLD 8 pixels before a larger one is suppressed and counted
 amplitude = [0] * 1024
 amplitude[200] = 300
 amplitude[208] = 900
-check("threshold peak replaced at 1.0", m.peak_line(amplitude, 300, "1.0"), ([(208, 900, 0)], []))
-check("threshold peak replaced at 1.1", m.peak_line(amplitude, 300, "1.1"), ([(208, 900, 1)], [208]))
-
-try:
-    m.Chip(release="1.2")
-    unknown = False
-except ValueError:
-    unknown = True
-check("unknown release refused", unknown, True)
+check("threshold peak replaced", m.peak_line(amplitude, 300), ([(208, 900, 1)], [208]))
 
 amplitude = [0] * 1024
 amplitude[1023] = 500
@@ -200,6 +188,95 @@ chip = m.run_model(stim)
 status = chip.result_replies()[-1]
 check("start after the last pixel refused", status[0] & status[1] & 0xF, 1 << m.STATUS_MBIST_REFUSED)
 check("no ambiguity after the refused start", chip.ambiguities, [])
+
+# frames of equal pixels, each line's blanking before it and its gap at pixel 500 given, the frame end
+# 3 cycles after the last line
+EQUAL_PIXEL = (1 << 34) | samples(160, 120, 80, 120)
+K = 10.0 / m.CORE_PERIOD_NS
+
+
+def frame_stim(blanks, gaps=None, end=True):
+    stim = [0] * 20
+    starts = []
+    for line, blank in enumerate(blanks):
+        stim += [0] * blank
+        starts.append(len(stim))
+        gap = (gaps or {}).get(line, 0)
+        stim += [EQUAL_PIXEL] * 500 + [0] * gap + [EQUAL_PIXEL] * 524
+    if end:
+        stim += [0] * 3 + [packet(1, 0, 0x01, 2)]
+    return stim, starts
+
+
+def pass_starts(stim):
+    chip = m.run_model(stim)
+    return [round(t, 3) for t in chip.flush[0].flush_starts], chip
+
+
+# pass schedule: pass L + p starts the time from line L - p to line L after line L
+stim, starts = frame_stim([0, 16, 26, 36, 46])
+last = starts[-1]
+check("pass schedule", pass_starts(stim)[0], [last + last - starts[4 - p] for p in range(1, 5)])
+
+stim, starts = frame_stim([0, 26])
+check("pass schedule of two lines", pass_starts(stim)[0], [starts[1] + 1050 * p for p in range(1, 5)])
+
+stim, starts = frame_stim([0])
+check("pass schedule of one line", pass_starts(stim)[0],
+      [round(starts[0] + (1023 + 16 / K) * p, 3) for p in range(1, 5)])
+
+# a last line longer than its period: every pass waits 14 core cycles after the slots before it
+stim, starts = frame_stim([0, 12], {1: 11})
+check("least blanking", pass_starts(stim)[0], [round(starts[1] + (1034 + 14 / K) * p, 3) for p in range(1, 5)])
+check("no ambiguity of the held passes", pass_starts(stim)[1].ambiguities, [])
+
+# a line 2 core cycles after the last pass has released pixel 1023 is discarded and counted, and one
+# that follows the realignment is the first line of the next frame
+stim, starts = frame_stim([0, 20])
+passes_end = m.run_model(stim).flush[1]
+stim += [0] * (math.ceil(passes_end + 2 / K) - len(stim)) + [EQUAL_PIXEL] * 1024 + [0] * 20
+stim += [EQUAL_PIXEL] * 1024 + [0] * 40
+stim += [packet(2, 1, 0x05, 0), 0, packet(2, 2, 0x09, 0)] + [0] * 100
+chip = m.run_model(stim)
+check("line after the passes discarded", [w & 0xFFFF for w, mask in chip.result_replies()], [1024, 2])
+check("no ambiguity after the passes", chip.ambiguities, [])
+
+stim, starts = frame_stim([0, 20])
+passes_end = m.run_model(stim).flush[1]
+stim += [0] * (round(passes_end + 14 / K) - len(stim)) + [EQUAL_PIXEL] * 1024 + [0] * 100
+check("line at the end of the passes is ambiguous", len(m.run_model(stim).ambiguities) > 0, True)
+
+# THRESHOLD 0 gives each line of equal pixels one record, at pixel 0. A receiver or transmitter reset
+# before pixel 10 of line 5 resets the pipeline too, so the record of line 1 is lost, and the frame
+# end finds no frame.
+for bits in (0x20, 0x40):
+    stim, starts = frame_stim([0, 20, 20, 20, 20, 20], end=False)
+    cut = starts[5] + 10
+    stim = [packet(1, 0, 0x10, 0)] + stim[:cut] + [packet(1, 0, 0x01, bits)] + stim[cut:]
+    stim += [0] * 60 + [packet(1, 0, 0x01, 2)] + [0] * 6000
+    stim += [packet(2, 3, 0x05, 0), 0, packet(2, 4, 0x02, 0)] + [0] * 100
+    chip = m.run_model(stim)
+    check("records before a cut by CONTROL %02x" % bits, [r.word for r in chip.result_records()],
+          [m.defect_word(1, 0, 0, 0, 0)])
+    check("no passes after a cut by CONTROL %02x" % bits, chip.result_replies()[1][0] >> 8 & 1, 0)
+    check("no ambiguity around a cut by CONTROL %02x" % bits, chip.ambiguities, [])
+
+# pixels during a transmitter reset in the blanking are discarded and counted
+stim = [0] * 20 + [packet(1, 0, 0x01, 0x40)] + [0] * 5 + [EQUAL_PIXEL] * 30 + [0] * 40
+stim += [packet(2, 5, 0x05, 0)] + [0] * 100
+reply = m.run_model(stim).result_replies()[0]
+check("pixels during a transmitter reset", (reply[0] & 0xFFFF, reply[1] & 0xFFFF), (30, 0xFFFF))
+
+# a memory-test start with the frame end in one write ends the frame without its passes
+stim, starts = frame_stim([0, 20, 20], end=False)
+stim += [0] * 400 + [packet(1, 0, 0x01, 6)] + [0] * 100 + [packet(2, 6, 0x02, 0)] + [0] * 100
+chip = m.run_model(stim)
+status = chip.result_replies()[0]
+check("memory test and frame end", (status[0] >> 8 & 1, status[0] & 1, chip.flush), (0, 1, None))
+
+# a pixel 0 right behind a soft reset may still start a line
+stim = frame_stim([0, 20], end=False)[0] + [0] * 20 + [packet(1, 0, 0x01, 0x10)] + [EQUAL_PIXEL] * 1024 + [0] * 100
+check("pixel 0 behind a reset is ambiguous", len(m.run_model(stim).ambiguities) > 0, True)
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)

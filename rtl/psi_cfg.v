@@ -23,6 +23,7 @@ module psi_cfg #(
   output wire        rst_rx,
   output wire        rst_tx,
   output wire        rst_any,
+  input  wire        line_active,
 
   input  wire        pix_drop_inc,
   input  wire        rec_drop_inc,
@@ -355,6 +356,9 @@ module psi_cfg #(
   end
 
   // soft reset timers
+  // a receiver or transmitter reset that cuts a line also resets the pipeline, which drops the cut pass
+  wire pipe_request = control_write & (pkt_word[4] | ((pkt_word[5] | pkt_word[6]) & line_active));
+
   reg       pipe_active;
   reg [3:0] pipe_count;
   reg       rx_active;
@@ -366,7 +370,7 @@ module psi_cfg #(
     if (!rst_n) begin
       pipe_active <= 1'b0;
       pipe_count  <= 4'd0;
-    end else if (control_write && pkt_word[4]) begin
+    end else if (pipe_request) begin
       pipe_active <= 1'b1;
       pipe_count  <= 4'd15;
     end else if (pipe_active) begin
@@ -402,7 +406,7 @@ module psi_cfg #(
   end
 
   // the union of the three, in a flip-flop of its own with a short net to the pixel input
-  wire pipe_next = (control_write & pkt_word[4]) | (pipe_active & (pipe_count != 4'd0));
+  wire pipe_next = pipe_request | (pipe_active & (pipe_count != 4'd0));
   wire rx_next   = (control_write & pkt_word[5]) | (rx_active & (rx_count != 4'd0));
   wire tx_next   = (control_write & pkt_word[6]) | (tx_active & (tx_count != 4'd0));
 

@@ -35,6 +35,7 @@ module psi_core #(
   wire rst_rx;
   wire rst_tx;
   wire rst_any;
+  wire line_active;
 
   psi_reset_sync u_rst_core (
     .clk        (core_clk),
@@ -134,6 +135,7 @@ module psi_core #(
     .rst_rx        (rst_rx),
     .rst_tx        (rst_tx),
     .rst_any       (rst_any),
+    .line_active   (line_active),
     .pix_drop_inc  (pix_drop_inc),
     .rec_drop_inc  (rec_drop_inc),
     .sup_inc       (sup_inc),
@@ -158,14 +160,14 @@ module psi_core #(
   // slot streams between the pipeline units
   wire        slot_valid;
   wire [9:0]  slot_x;
-  wire [11:0] slot_line;
+  wire [12:0] slot_line;
   wire [2:0]  slot_flush;
   wire [2:0]  slot_frame;
   wire [31:0] slot_pixel;
 
   wire        ph_valid;
   wire [9:0]  ph_x;
-  wire [11:0] ph_line;
+  wire [12:0] ph_line;
   wire [2:0]  ph_flush;
   wire [2:0]  ph_frame;
   wire [11:0] ph_phase;
@@ -173,7 +175,7 @@ module psi_core #(
 
   wire        qa_valid;
   wire [9:0]  qa_x;
-  wire [11:0] qa_line;
+  wire [12:0] qa_line;
   wire [2:0]  qa_flush;
   wire [2:0]  qa_frame;
   wire [11:0] qa_phase;
@@ -181,7 +183,7 @@ module psi_core #(
 
   wire        uw_valid;
   wire [9:0]  uw_x;
-  wire [11:0] uw_line;
+  wire [12:0] uw_line;
   wire [2:0]  uw_flush;
   wire [2:0]  uw_frame;
   wire [17:0] uw_height;
@@ -191,14 +193,14 @@ module psi_core #(
 
   wire        ti_valid;
   wire [9:0]  ti_x;
-  wire [11:0] ti_line;
+  wire [12:0] ti_line;
   wire [2:0]  ti_flush;
   wire [2:0]  ti_frame;
   wire [15:0] ti_res;
 
   wire        fi_valid;
   wire [9:0]  fi_x;
-  wire [11:0] fi_line;
+  wire [12:0] fi_line;
   wire [2:0]  fi_flush;
   wire [2:0]  fi_frame;
   wire [15:0] fi_amp;
@@ -230,7 +232,8 @@ module psi_core #(
   psi_frame u_frame (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .soft_rst_rx   (alignment_rst),
+    .soft_rst_rx   (rst_rx),
+    .soft_rst_align (alignment_rst),
     .soft_rst_pipe (rst_pipe),
     .soft_rst_any  (rst_any),
     .test_enable   (test_enable),
@@ -255,7 +258,8 @@ module psi_core #(
     .line_count    (line_count),
     .frame_count   (frame_count),
     .pipeline_busy (pipeline_busy),
-    .pipe_idle     (pipe_idle)
+    .pipe_idle     (pipe_idle),
+    .line_active   (line_active)
   );
 
   // clock gates near the root

@@ -12,7 +12,7 @@ module psi_filter #(
     input  wire [3:0]  amp_shift,
     input  wire        ti_valid,
     input  wire [9:0]  ti_x,
-    input  wire [11:0] ti_line,
+    input  wire [12:0] ti_line,
     input  wire [2:0]  ti_flush,
     input  wire [2:0]  ti_frame,
     input  wire [15:0] ti_res,
@@ -46,7 +46,7 @@ module psi_filter #(
     output reg  [31:0] hl3_q,
     output reg         fi_valid,
     output reg  [9:0]  fi_x,
-    output reg  [11:0] fi_line,
+    output reg  [12:0] fi_line,
     output reg  [2:0]  fi_flush,
     output reg  [2:0]  fi_frame,
     output reg  [15:0] fi_amp,
@@ -248,7 +248,7 @@ module psi_filter #(
     // stage 1: pixel and row sources
     reg        stage1_valid;
     reg [9:0]  stage1_x;
-    reg [11:0] stage1_line;
+    reg [12:0] stage1_line;
     reg [2:0]  stage1_flush;
     reg [2:0]  stage1_frame;
     reg [15:0] stage1_live;
@@ -318,7 +318,7 @@ module psi_filter #(
     // stage 2: rows of the five taps
     reg        stage2_valid;
     reg [9:0]  stage2_x;
-    reg [11:0] stage2_line;
+    reg [12:0] stage2_line;
     reg [2:0]  stage2_flush;
     reg [2:0]  stage2_frame;
     reg signed [15:0] tap_row0;
@@ -352,7 +352,7 @@ module psi_filter #(
     // stage 3: vertical products
     reg        stage3_valid;
     reg [9:0]  stage3_x;
-    reg [11:0] stage3_line;
+    reg [12:0] stage3_line;
     reg [2:0]  stage3_flush;
     reg [2:0]  stage3_frame;
     reg signed [23:0] vertical_product0;
@@ -418,7 +418,7 @@ module psi_filter #(
     // the last pixel is repeated HALF_TAPS times to clamp the right edge
     reg        stage4_valid;
     reg [10:0] stage4_index;
-    reg [11:0] stage4_line;
+    reg [12:0] stage4_line;
     reg [2:0]  stage4_flush;
     reg [2:0]  stage4_frame;
     reg [15:0] stage4_value;
@@ -462,7 +462,7 @@ module psi_filter #(
     reg        stage5_valid;
     reg        stage5_first;
     reg [10:0] stage5_index;
-    reg [11:0] stage5_line;
+    reg [12:0] stage5_line;
     reg [2:0]  stage5_flush;
     reg [2:0]  stage5_frame;
     reg signed [20:0] product_high [0:LAST_TAP];
@@ -596,7 +596,7 @@ module psi_filter #(
 
     reg        stage6_valid;
     reg [9:0]  stage6_x;
-    reg [11:0] stage6_line;
+    reg [12:0] stage6_line;
     reg [2:0]  stage6_flush;
     reg [2:0]  stage6_frame;
     reg signed [SUM_WIDTH-1:0] stage6_sum;

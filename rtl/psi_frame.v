@@ -2,6 +2,7 @@ module psi_frame (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        soft_rst_rx,
+  input  wire        soft_rst_align,
   input  wire        soft_rst_pipe,
   input  wire        soft_rst_any,
   input  wire        test_enable,
@@ -18,7 +19,7 @@ module psi_frame (
 
   output reg         slot_valid,
   output reg  [9:0]  slot_x,
-  output reg  [11:0] slot_line,
+  output reg  [12:0] slot_line,
   output reg  [2:0]  slot_flush,
   output reg  [2:0]  slot_frame,
   output reg  [31:0] slot_pixel,
@@ -30,17 +31,22 @@ module psi_frame (
   output reg  [15:0] line_count,
   output reg  [15:0] frame_count,
   output wire        pipeline_busy,
-  output wire        pipe_idle
+  output wire        pipe_idle,
+  output wire        line_active
 );
 
   reg  [9:0]  pixel_index;
   reg         first_pending;
   reg         frame_open;
   reg         end_pending;
-  reg  [11:0] line_number;
-  reg  [11:0] last_line;
+  reg  [12:0] line_number;
+  reg  [12:0] last_line;
   reg  [19:0] line_timer;
-  reg  [19:0] period;
+  reg  [19:0] period0;
+  reg  [19:0] period1;
+  reg  [19:0] period2;
+  reg  [19:0] period3;
+  reg  [3:0]  blank_count;
   reg  [15:0] line_span;
   reg         frame_started;
   reg         line_ended;
@@ -54,8 +60,9 @@ module psi_frame (
 
   wire line_in_progress = aligned && (pixel_index != 10'd0);
 
-  // frame end takes effect in the blanking, or once the line in progress is complete
-  wire end_request = frame_end && !flush_active;
+  // frame end takes effect in the blanking, or once the line in progress is complete;
+  // the memory test has already ended the frame when both are in one write
+  wire end_request = frame_end && !flush_active && !mbist_active;
   wire flush_now = end_request && !line_in_progress && frame_open;
 
   // pixel acceptance
@@ -63,7 +70,8 @@ module psi_frame (
   wire pixel_in = px_valid && !soft_rst_any;
   wire blocked = mbist_active || flush_active || flush_now;
   wire accept = pixel_in && !blocked && (aligned || px_gap);
-  wire drop = (px_valid && !soft_rst_rx && soft_rst_pipe) || (pixel_in && !accept);
+  // only the receiver reset ignores beats; the other soft resets discard and count them
+  wire drop = (px_valid && soft_rst_any && !soft_rst_rx) || (pixel_in && !accept);
   wire [9:0] accept_index = aligned ? pixel_index : 10'd0;
   wire line_first = accept && (accept_index == 10'd0);
   wire line_last = accept && (accept_index == 10'd1023);
@@ -71,15 +79,15 @@ module psi_frame (
   wire flush_at_line_end = line_last && (end_pending || end_request);
   wire flush_start = flush_now || flush_at_line_end;
 
-  // line abort by a receiver reset
-  wire line_abort = soft_rst_rx && line_in_progress;
+  // line abort by a receiver or transmitter reset, which also brings a pipeline reset
+  wire line_abort = soft_rst_align && line_in_progress;
 
   // alignment and pixel count
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned <= 1'b0;
       pixel_index <= 10'd0;
-    end else if (soft_rst_rx || soft_rst_pipe || mbist_end) begin
+    end else if (soft_rst_align || soft_rst_pipe || mbist_end) begin
       aligned <= 1'b0;
       pixel_index <= 10'd0;
     end else if (pixel_in && blocked) begin
@@ -107,7 +115,7 @@ module psi_frame (
       first_pending <= 1'b1;
       frame_open <= 1'b0;
       end_pending <= 1'b0;
-      last_line <= 12'd0;
+      last_line <= 13'd0;
     end else if (soft_rst_pipe) begin
       first_pending <= 1'b1;
       frame_open <= 1'b0;
@@ -167,14 +175,17 @@ module psi_frame (
 
   always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_number <= 12'd0;
+      line_number <= 13'd0;
       line_count <= 16'd0;
       frame_count <= 16'd0;
     end else begin
+      // from 8188 on the number runs through 8188 to 8191, which keeps the macro roles
       if (new_frame)
-        line_number <= 12'd0;
-      else if (line_ended && (line_number != 12'd4095))
-        line_number <= line_number + 12'd1;
+        line_number <= 13'd0;
+      else if (line_ended && (line_number[12:2] == 11'h7ff))
+        line_number[1:0] <= line_number[1:0] + 2'd1;
+      else if (line_ended)
+        line_number <= line_number + 13'd1;
 
       if (frame_started)
         frame_count <= frame_count + 16'd1;
@@ -203,7 +214,16 @@ module psi_frame (
     end
   endfunction
 
-  wire pass_start = flush_active && !flush_releasing && at_least(line_timer, period);
+  // a pass starts once its period has passed and the units have had the blanking of two received lines
+  localparam [3:0] LEAST_BLANK = 4'd14;
+
+  wire pass_due = flush_active && !flush_releasing && (flush_pass != 3'd0);
+  wire pass_start = pass_due && at_least(line_timer, period0) && (blank_count >= LEAST_BLANK);
+
+  // The frame end advances the timer by one more cycle, so that the first pass starts one cycle before
+  // its period has passed: the passes then replay two measured first pixels and the span, each rounded
+  // to the core cycle, and their records never leave later than the latest within a frame.
+  wire timer_lead = flush_start && (line_timer[19:1] != 19'h7ffff);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -211,24 +231,41 @@ module psi_frame (
     else if (line_first || pass_start)
       line_timer <= 20'd1;
     else if (line_timer != 20'hfffff)
-      line_timer <= line_timer + 20'd1;
+      line_timer <= line_timer + {18'd0, timer_lead, !timer_lead};
   end
 
-  // a one-line frame takes its last pixel plus 16 cycles as the period
+  // the passes replay the frame's last periods, newest first, so their errors do not add up;
+  // a frame of two to four lines repeats its first period, and a one-line frame takes its last pixel plus 16 cycles
   wire line_clk;
 
   psi_clock_gate u_cg_line (
     .clk         (clk),
-    .enable      (line_first | line_last),
+    .enable      (line_first | line_last | pass_start),
     .test_enable (test_enable),
     .gclk        (line_clk)
   );
 
   always @(posedge line_clk) begin
-    if (line_first && !new_frame)
-      period <= line_timer;
-    else if (line_last && (line_number == 12'd0))
-      period <= line_timer + 20'd16;
+    if (line_first && !new_frame && (line_number == 13'd1)) begin
+      period0 <= line_timer;
+      period1 <= line_timer;
+      period2 <= line_timer;
+      period3 <= line_timer;
+    end else if (line_first && !new_frame) begin
+      period0 <= line_timer;
+      period1 <= period0;
+      period2 <= period1;
+      period3 <= period2;
+    end else if (line_last && (line_number == 13'd0)) begin
+      period0 <= line_timer + 20'd16;
+      period1 <= line_timer + 20'd16;
+      period2 <= line_timer + 20'd16;
+      period3 <= line_timer + 20'd16;
+    end else if (pass_start) begin
+      period0 <= period1;
+      period1 <= period2;
+      period2 <= period3;
+    end
 
     if (line_last)
       line_span <= (line_timer[19:16] != 4'd0) ? 16'hffff : line_timer[15:0];
@@ -240,6 +277,19 @@ module psi_frame (
   wire [9:0]  release_x = pass_start ? 10'd0 : release_index;
   wire [16:0] error_step = {1'b0, line_span} - 17'd1023;
 
+  // core cycles since the last slot of a line or pass
+  wire last_slot = line_last || (release_now && (release_x == 10'd1023));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      blank_count <= 4'd15;
+    else if (last_slot)
+      blank_count <= 4'd1;
+    else if (blank_count != 4'd15)
+      blank_count <= blank_count + 4'd1;
+  end
+
+  // after the last pass, pixels are still discarded until a line may follow with the least blanking
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_active <= 1'b0;
@@ -255,14 +305,11 @@ module psi_frame (
       flush_pass <= 3'd1;
     end else if (release_now && (release_x == 10'd1023)) begin
       flush_releasing <= 1'b0;
-      if (flush_pass == 3'd4) begin
-        flush_active <= 1'b0;
-        flush_pass <= 3'd0;
-      end else begin
-        flush_pass <= flush_pass + 3'd1;
-      end
+      flush_pass <= (flush_pass == 3'd4) ? 3'd0 : flush_pass + 3'd1;
     end else if (pass_start) begin
       flush_releasing <= 1'b1;
+    end else if (flush_active && (flush_pass == 3'd0) && (blank_count >= LEAST_BLANK - 4'd1)) begin
+      flush_active <= 1'b0;
     end
   end
 
@@ -290,8 +337,8 @@ module psi_frame (
   end
 
   // slot stream
-  wire [12:0] flush_line_wide = {1'b0, last_line} + {10'd0, flush_pass};
-  wire [11:0] flush_line = flush_line_wide[12] ? 12'd4095 : flush_line_wide[11:0];
+  wire [12:0] flush_line = (last_line[12:2] == 11'h7ff) ? {last_line[12:2], last_line[1:0] + flush_pass[1:0]} :
+                           last_line + {10'd0, flush_pass};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -314,7 +361,7 @@ module psi_frame (
   always @(posedge slot_clk) begin
     if (accept) begin
       slot_x <= accept_index;
-      slot_line <= new_frame ? 12'd0 : line_number;
+      slot_line <= new_frame ? 13'd0 : line_number;
       slot_flush <= 3'd0;
       slot_frame <= new_frame ? frame_number + 3'd1 : frame_number;
       slot_pixel <= px_data;
@@ -345,5 +392,6 @@ module psi_frame (
   assign flush_busy = flush_active;
   assign pipeline_busy = units_busy || slot_sent || line_in_progress || end_pending || flush_active || slot_valid;
   assign pipe_idle = !pipeline_busy;
+  assign line_active = line_in_progress;
 
 endmodule

@@ -5,7 +5,7 @@ module psi_peak (
     input  wire [15:0] threshold,
     input  wire        fi_valid,
     input  wire [9:0]  fi_x,
-    input  wire [11:0] fi_line,
+    input  wire [12:0] fi_line,
     input  wire [2:0]  fi_flush,
     input  wire [2:0]  fi_frame,
     input  wire [15:0] fi_amp,
@@ -48,8 +48,10 @@ module psi_peak (
     wire               above_threshold = (above_new & load_setting) | (above_line & ~load_setting);
     wire               above_left = first_slot ? (amp != -16'sd32768) : (amp > previous_amp);
     wire               rising = above_threshold && above_left;
-    wire               centre_exists = (fi_line >= 12'd4);
-    wire        [11:0] centre_line = (fi_line == 12'd4095) ? 12'd4095 : fi_line - 12'd4;
+    // the record's line saturates at 4095
+    wire               centre_exists = (fi_line >= 13'd4);
+    wire        [12:0] centre_wide = fi_line - 13'd4;
+    wire        [11:0] centre_line = centre_wide[12] ? 12'd4095 : centre_wide[11:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

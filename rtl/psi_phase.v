@@ -5,14 +5,14 @@ module psi_phase (
 
   input  wire        slot_valid,
   input  wire [9:0]  slot_x,
-  input  wire [11:0] slot_line,
+  input  wire [12:0] slot_line,
   input  wire [2:0]  slot_flush,
   input  wire [2:0]  slot_frame,
   input  wire [31:0] slot_pixel,
 
   output reg         ph_valid,
   output reg  [9:0]  ph_x,
-  output reg  [11:0] ph_line,
+  output reg  [12:0] ph_line,
   output reg  [2:0]  ph_flush,
   output reg  [2:0]  ph_frame,
   output reg  [11:0] ph_phase,
@@ -71,7 +71,7 @@ module psi_phase (
       wire signed [15:0] y_prev;
       wire        [15:0] z_prev;
       wire               valid_prev;
-      wire        [27:0] slot_prev;
+      wire        [28:0] slot_prev;
       wire               deferred_prev;
 
       if (i == 0) begin : first
@@ -94,7 +94,7 @@ module psi_phase (
       wire signed [15:0] y_in;
       wire        [15:0] z_in;
       wire               valid_in;
-      wire        [27:0] slot_in;
+      wire        [28:0] slot_in;
       wire               deferred_in;
 
       if (REGISTER_BEFORE[i]) begin : stage
@@ -102,7 +102,7 @@ module psi_phase (
         reg signed [15:0] y_q;
         reg        [15:0] z_q;
         reg               valid_q;
-        reg        [27:0] slot_q;
+        reg        [28:0] slot_q;
         reg               deferred_q;
 
         always @(posedge clk or negedge rst_n) begin
@@ -180,7 +180,7 @@ module psi_phase (
       end
 
       wire               valid_out = valid_in;
-      wire        [27:0] slot_out = slot_in;
+      wire        [28:0] slot_out = slot_in;
     end
   endgenerate
 

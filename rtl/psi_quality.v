@@ -6,7 +6,7 @@ module psi_quality (
 
   input  wire        ph_valid,
   input  wire [9:0]  ph_x,
-  input  wire [11:0] ph_line,
+  input  wire [12:0] ph_line,
   input  wire [2:0]  ph_flush,
   input  wire [2:0]  ph_frame,
   input  wire [11:0] ph_phase,
@@ -30,7 +30,7 @@ module psi_quality (
 
   output reg         qa_valid,
   output reg  [9:0]  qa_x,
-  output reg  [11:0] qa_line,
+  output reg  [12:0] qa_line,
   output reg  [2:0]  qa_flush,
   output reg  [2:0]  qa_frame,
   output reg  [11:0] qa_phase,
@@ -123,9 +123,9 @@ module psi_quality (
   reg        s1_valid;
   reg        s2_valid;
   reg        s3_valid;
-  reg [27:0] s1_slot;
-  reg [27:0] s2_slot;
-  reg [27:0] s3_slot;
+  reg [28:0] s1_slot;
+  reg [28:0] s2_slot;
+  reg [28:0] s3_slot;
   reg [11:0] s1_phase;
   reg [11:0] s2_phase;
   reg [11:0] s3_phase;
@@ -170,7 +170,7 @@ module psi_quality (
     end
   end
 
-  wire [9:0] s3_x = s3_slot[27:18];
+  wire [9:0] s3_x = s3_slot[28:19];
   wire [2:0] s3_flush = s3_slot[5:3];
   wire       s3_own_is_pm1 = s3_rows[3];
   wire       s3_centre_stored = s3_rows[2];
@@ -254,7 +254,7 @@ module psi_quality (
   end
 
   reg        s4_valid;
-  reg [27:0] s4_slot;
+  reg [28:0] s4_slot;
   reg [11:0] s4_vertical_upper;
   reg [11:0] s4_vertical_lower;
   reg [11:0] s4_horizontal_up;
@@ -285,7 +285,7 @@ module psi_quality (
     end
   end
 
-  wire [9:0]  s4_x = s4_slot[27:18];
+  wire [9:0]  s4_x = s4_slot[28:19];
   wire [12:0] column_vertical = {1'b0, s4_vertical_upper} + {1'b0, s4_vertical_lower};
   wire [13:0] column_horizontal = {2'd0, s4_horizontal_up} + {2'd0, s4_horizontal_mid} +
                                   {2'd0, s4_horizontal_down};
@@ -296,7 +296,7 @@ module psi_quality (
   reg [13:0] horizontal_1;
   reg [11:0] phase_1;
   reg        low_1;
-  reg [17:0] slot_1;
+  reg [18:0] slot_1;
 
   always @(posedge clk) begin
     if (s4_valid) begin
@@ -305,7 +305,7 @@ module psi_quality (
       horizontal_1 <= column_horizontal;
       phase_1 <= s4_phase;
       low_1 <= s4_low;
-      slot_1 <= s4_slot[17:0];
+      slot_1 <= s4_slot[18:0];
     end
   end
 
@@ -343,7 +343,7 @@ module psi_quality (
   always @(posedge clk) begin
     if (emit) begin
       qa_x <= right_edge ? 10'd1023 : s4_x - 10'd1;
-      {qa_line, qa_flush, qa_frame} <= right_edge ? slot_1 : s4_slot[17:0];
+      {qa_line, qa_flush, qa_frame} <= right_edge ? slot_1 : s4_slot[18:0];
       qa_phase <= phase_1;
       qa_score <= low_1 ? 14'd16383 : gradient_clamped;
     end

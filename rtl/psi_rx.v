@@ -111,7 +111,9 @@ module psi_rx (
       overflow_seen <= overflow_synced;
   end
 
-  assign fifo_ovf = overflow_synced ^ overflow_seen;
+  // the receiver reset clears the toggle on the pixel side, and that edge must not read as an overflow;
+  // it crosses within three of the reset's 16 cycles
+  assign fifo_ovf = (overflow_synced ^ overflow_seen) & ~soft_rst;
 
   // split packets from pixels, each into its own register so that neither carries the other's load
   reg [31:0] packet_word;

@@ -5,7 +5,7 @@ module psi_unwrap (
 
   input  wire        qa_valid,
   input  wire [9:0]  qa_x,
-  input  wire [11:0] qa_line,
+  input  wire [12:0] qa_line,
   input  wire [2:0]  qa_flush,
   input  wire [2:0]  qa_frame,
   input  wire [11:0] qa_phase,
@@ -21,7 +21,7 @@ module psi_unwrap (
 
   output reg         uw_valid,
   output reg  [9:0]  uw_x,
-  output reg  [11:0] uw_line,
+  output reg  [12:0] uw_line,
   output reg  [2:0]  uw_flush,
   output reg  [2:0]  uw_frame,
   output reg  [17:0] uw_height,
@@ -41,7 +41,7 @@ module psi_unwrap (
   // input stage
   reg        s1_valid;
   reg [9:0]  s1_x;
-  reg [11:0] s1_line;
+  reg [12:0] s1_line;
   reg [2:0]  s1_flush;
   reg [2:0]  s1_frame;
   reg [11:0] s1_phase;
@@ -76,7 +76,7 @@ module psi_unwrap (
   // wait for the upper line
   reg        s2_valid;
   reg [9:0]  s2_x;
-  reg [11:0] s2_line;
+  reg [12:0] s2_line;
   reg [2:0]  s2_flush;
   reg [2:0]  s2_frame;
   reg [11:0] s2_phase;
@@ -87,7 +87,7 @@ module psi_unwrap (
 
   reg        s3_valid;
   reg [9:0]  s3_x;
-  reg [11:0] s3_line;
+  reg [12:0] s3_line;
   reg [2:0]  s3_flush;
   reg [2:0]  s3_frame;
   reg [11:0] s3_phase;
