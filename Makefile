@@ -9,7 +9,7 @@ SRAM_SLACK_NS ?= 0.5
 SRAM_CHECK_STAGE ?= 4_cts
 CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl flow/psi_core/*.mk flow/psi_core/constraints/*.sdc))
 
-.PHONY: ci model cases cases-check bench early-core early-chip floorplan-check sram-structure sram-check \
+.PHONY: ci model cases cases-check bench long-frame early-core early-chip floorplan-check sram-structure sram-check \
   reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff release handoff clock-gates mbist-timed clean
 
 # reference model and its cases
@@ -73,7 +73,11 @@ RESET_X_OUT ?= build/reset_x/sim
 reset-x:
 	scripts/check_reset_x.sh $(RESET_X_RTL) $(RESET_X_OUT)
 
-ci: model cases-check bench reset-x floorplan-check sram-structure early-core early-chip
+# a frame of 4,110 lines at the pins, against the model's records of a short frame that stands for it
+long-frame:
+	scripts/long_frame.sh rtl build/long_frame
+
+ci: model cases-check bench long-frame reset-x floorplan-check sram-structure early-core early-chip
 
 # full build and sign-off, outside CI
 cts: keep-core

@@ -201,7 +201,7 @@ module psi_chip_tb;
       "gating": case_name = "gating";
       "workload", "backpressure": case_name = "workload";
       "mbist", "mbist_fault": case_name = "mbist";
-      "stress", "resets", "config", "frames", "dense", "errors", "slow": case_name = test_name;
+      "stress", "resets", "config", "frames", "dense", "errors", "slow", "long_frame": case_name = test_name;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -252,6 +252,8 @@ module psi_chip_tb;
       if ($test$plusargs("sram_coupling="))
         fault_bits = 'h7F;
     end
+    if (test_name == "long_frame")
+      long_frame_load();
     $display("run %s: case %s, core period %0.3f ns, pixel period %0.3f ns", test_name, case_dir, core_period, pix_period);
   endtask
 
@@ -536,6 +538,10 @@ module psi_chip_tb;
     int         line;
     int         pixel;
     int         next;
+    if (test_name == "long_frame") begin
+      long_frame_record(record, finished);
+      return;
+    end
     frame = record[46:44];
     line = int'(record[43:32]);
     pixel = int'(record[31:22]);
@@ -547,6 +553,11 @@ module psi_chip_tb;
     order_frame = frame;
     order_line = line;
     order_pixel = pixel;
+    if (phase_records_on) begin
+      phase_records.push_back(record);
+      phase_record_times.push_back(finished);
+      return;
+    end
     threshold_peak_check(record, 1'b0);
 
     // a stuck cell may corrupt the lines that pass through its macro
@@ -750,52 +761,101 @@ module psi_chip_tb;
     bench_phase = 1'b0;
   endtask
 
-  // soft reset against a train of reads
-  // A read of ID follows the CONTROL write every 12 beats, from a different
-  // first beat in each of 12 rounds, so every beat offset from 1 to 72 is
-  // tried once. The reads that get no reply must form one run, as long as
-  // the reset that the written bits start, and every read after it is served.
-  task automatic soft_reset_phase(input logic [15:0] bits, input int least, input int most);
-    bit served [1:72];
-    int first_lost;
-    int last_lost;
-    int lost;
+  // soft reset against reads
+  // Each round samples the CONTROL write in its own part of the core clock period and follows it with
+  // reads of ID. In the first 12 rounds a read follows every 12 beats from a different first beat, so
+  // every beat from 1 to 72 is tried once, and the reads that get no reply must form one run. The other
+  // rounds read at beats 1 and 2 and at every beat near the end of the reset. Every read is judged against
+  // the reset's extent.
+  localparam int RESET_ROUNDS = 12;
+  localparam int RESET_EDGE_ROUNDS = 16;
+
+  task automatic soft_reset_phase(input logic [15:0] bits);
+    real first_refused;
+    real last_refused;
+    real first_taken;
+    real after;
+    bit  served [1:72];
+    int  offsets [16];
+    bit  answered [16];
+    int  reads;
+    int  first_lost;
+    int  last_lost;
+    int  lost;
+    real write_edge;
+    int  cycles;
+    reset_extent(bits, 1'b1, first_refused, last_refused, first_taken);
     bench_phase = 1'b1;
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < RESET_ROUNDS + RESET_EDGE_ROUNDS; round++) begin
+      reads = 0;
+      for (int offset = 1; offset <= 72 && reads < 16; offset++) begin
+        after = offset * pix_period;
+        if (round < RESET_ROUNDS ? (offset - 1) % 12 == round
+                                 : offset <= 2 || (after > last_refused - 2.0 * pix_period && after < first_taken + 2.0 * pix_period)) begin
+          offsets[reads] = offset;
+          answered[reads] = 1'b0;
+          reads++;
+        end
+      end
+
       bench_replies.delete();
-      @(posedge pix_clk);
+      pix_edge_at_phase(round % RESET_EDGE_ROUNDS, RESET_EDGE_ROUNDS);
       #(drive_delay);
       pix_valid = 1'b1;
       pix_packet = 1'b1;
       pix_data = {4'd1, 4'd0, 8'h01, bits};
-      for (int offset = 1; offset <= 72; offset++) begin
+      for (int offset = 1, read = 0; offset <= offsets[reads - 1]; offset++) begin
         @(posedge pix_clk);
-        if (offset == 1 && bits[6]) begin
-          tx_quiet_start = $realtime + 13.0 * core_period;
-          tx_quiet_end = $realtime + 18.0 * core_period;
-          tx_discard_until = $realtime + 48.0 * core_period;
+        if (offset == 1) begin
+          control_sampled(pix_data, $realtime);
+          write_edge = $realtime;
         end
         #(drive_delay);
-        pix_valid = ((offset - 1) % 12 == round);
+        pix_valid = (read < reads && offsets[read] == offset);
         pix_packet = 1'b1;
-        pix_data = {4'd2, 4'((offset - 1) / 12), 8'h00, 16'h0000};
+        pix_data = {4'd2, 4'(read), 8'h00, 16'h0000};
+        if (pix_valid)
+          read++;
       end
       @(posedge pix_clk);
       #(drive_delay);
       pix_valid = 1'b0;
       pix_packet = 1'b0;
       #(1500.0);
-      for (int read = 0; read < 6; read++)
-        served[round + 1 + 12 * read] = 1'b0;
       foreach (bench_replies[i]) begin
         logic [47:0] reply;
         int          read;
         reply = bench_replies[i];
         read = int'(reply[43:40]);
-        if (reply[47:44] != 4'b1000 || reply[39:0] != 40'h000000C0B5 || read > 5 || served[round + 1 + 12 * read])
+        if (reply[47:44] != 4'b1000 || reply[39:0] != 40'h000000C0B5 || read >= reads || answered[read])
           fail($sformatf("soft reset %02h: unexpected reply %012h", bits, reply));
         else
-          served[round + 1 + 12 * read] = 1'b1;
+          answered[read] = 1'b1;
+      end
+
+      // extent of the reset
+      for (int read = 0; read < reads; read++) begin
+        after = offsets[read] * pix_period;
+        if (round < RESET_ROUNDS)
+          served[offsets[read]] = answered[read];
+        if (answered[read] && after >= first_refused - 0.001 && after <= last_refused + 0.001)
+          fail($sformatf("soft reset %02h: a read sampled %0.1f ns after the write was answered, none is from %0.1f to %0.1f ns",
+                         bits, after, first_refused, last_refused));
+        if (!answered[read] && after >= first_taken - 0.001)
+          fail($sformatf("soft reset %02h: a read sampled %0.1f ns after the write got no reply, every one from %0.1f ns is answered",
+                         bits, after, first_taken));
+        // without the receiver reset the end is exact in core cycles: a read served in one of the 16 cycles
+        // after the write's is refused by the transmitter reset, and one served in the first cycle after them
+        // or later is answered
+        if (!bits[5]) begin
+          cycles = served_cycle(write_edge + after) - served_cycle(write_edge);
+          if (answered[read] && bits[6] && cycles >= 1 && cycles <= 16)
+            fail($sformatf("soft reset %02h: a read sampled %0.1f ns after the write and served %0d core cycles after it was answered",
+                           bits, after, cycles));
+          if (!answered[read] && !(bits[6] && cycles >= 1 && cycles <= 16))
+            fail($sformatf("soft reset %02h: a read sampled %0.1f ns after the write and served %0d core cycles after it got no reply",
+                           bits, after, cycles));
+        end
       end
     end
     bench_phase = 1'b0;
@@ -816,8 +876,6 @@ module psi_chip_tb;
       $display("soft reset %02h: reads at beats %0d to %0d after the write get no reply", bits, first_lost, last_lost);
     if (lost != 0 && last_lost - first_lost + 1 != lost)
       fail($sformatf("soft reset %02h: a read between lost ones was served", bits));
-    if (lost < least || lost > most)
-      fail($sformatf("soft reset %02h: %0d reads lost, %0d to %0d expected", bits, lost, least, most));
   endtask
 
   // pipeline reset against a stream of pixels
@@ -891,25 +949,11 @@ module psi_chip_tb;
   // clock reads the fifo, so the fifo fills, STATUS.fifo_overflow is set and a write of
   // 1 clears it. Every word that enters the fifo sets STATUS.packet_error.
   task automatic fifo_overflow_phase();
-    real saved_period;
     bench_phase = 1'b1;
     bench_replies.delete();
     send_packet({4'd1, 4'd0, 8'h02, 16'hFFFF});
     repeat (20) @(posedge pix_clk);
-    saved_period = pix_period;
-    pix_period = 5.0;
-    for (int beat = 0; beat < 64; beat++) begin
-      @(posedge pix_clk);
-      #(0.4 * pix_period);
-      pix_valid = 1'b1;
-      pix_packet = 1'b1;
-      pix_data = {4'd0, 4'd0, 8'h10, 16'(beat)};
-    end
-    @(posedge pix_clk);
-    #(0.4 * pix_period);
-    pix_valid = 1'b0;
-    pix_packet = 1'b0;
-    pix_period = saved_period;
+    packet_burst(64, 5.0);
     repeat (40) @(posedge pix_clk);
     send_packet({4'd2, 4'd3, 8'h02, 16'h0000});
     send_packet({4'd1, 4'd0, 8'h02, 16'h0090});
@@ -1523,11 +1567,622 @@ module psi_chip_tb;
     end
   endfunction
 
+  // long frame
+  // The case gives the frame's distinct lines, which the frame repeats in turn, and the records of a
+  // short frame of the same length modulo their count. A line of the long frame takes the records of
+  // the short frame's line at the same place in that cycle and with the same neighbours at the frame's
+  // ends, with its own line number saturated at 4095. The frame end is a packet word inside the last line.
+  localparam int LONG_LINE_PIXELS = 1024;
+  localparam int LONG_PIXEL_DEPTH = 1 << 16;
+  localparam int LONG_TABLE_DEPTH = 1 << 14;
+  localparam int LONG_TABLE_LINES = 1 << 10;
+
+  logic [31:0] long_pixels [0:LONG_PIXEL_DEPTH];
+  logic [31:0] long_shape [0:6];
+  logic [79:0] long_table [0:LONG_TABLE_DEPTH];
+  int          long_table_first [0:LONG_TABLE_LINES];
+  int          long_table_count [0:LONG_TABLE_LINES];
+  real         long_line_start [];
+  int          long_lines = 0;
+  int          long_distinct;
+  int          long_table_lines;
+  int          long_tail;
+  int          long_blank;
+  int          long_end_pixel;
+  int          long_expected = 0;
+  int          long_checked = 0;
+  int          long_line = 0;
+  int          long_entry = 0;
+  real         long_least_margin = 1.0e9;
+  int          long_mismatches = 0;
+  string       long_least_record = "none";
+  int          long_failed_line = -1;
+
+  function automatic int long_source_line(input int line);
+    int middle;
+    middle = long_table_lines - long_tail;
+    if (line < middle)
+      return line;
+    if (line >= long_lines - long_tail)
+      return line - (long_lines - long_table_lines);
+    return middle - long_distinct + (line - middle) % long_distinct;
+  endfunction
+
+  task automatic long_frame_load();
+    string files [3] = '{"lines.hex", "frame.hex", "expect.hex"};
+    int    line;
+    foreach (files[i])
+      require_file({case_dir, "/", files[i]});
+    long_pixels[0] = '0;
+    long_shape[0] = '0;
+    long_table[0] = '0;
+    $readmemh({case_dir, "/lines.hex"}, long_pixels);
+    $readmemh({case_dir, "/frame.hex"}, long_shape);
+    $readmemh({case_dir, "/expect.hex"}, long_table);
+    if (long_shape[0] != 6) begin
+      fail($sformatf("frame.hex of %s has %0d entries, 6 expected", case_dir, long_shape[0]));
+      return;
+    end
+    long_lines = int'(long_shape[1]);
+    long_distinct = int'(long_shape[2]);
+    long_table_lines = int'(long_shape[3]);
+    long_tail = int'(long_shape[4]);
+    long_blank = int'(long_shape[5]);
+    long_end_pixel = int'(long_shape[6]);
+    if (long_distinct < 1 || long_distinct * LONG_LINE_PIXELS != int'(long_pixels[0]) || long_pixels[0] >= LONG_PIXEL_DEPTH
+        || long_table_lines > LONG_TABLE_LINES || long_table_lines < long_tail + long_distinct
+        || long_lines < long_table_lines || (long_lines - long_table_lines) % long_distinct != 0
+        || long_table[0] >= LONG_TABLE_DEPTH || long_blank < LINE_GAP) begin
+      fail($sformatf("long-frame case %s is inconsistent", case_dir));
+      return;
+    end
+
+    // table entries by line
+    for (int source = 0; source < long_table_lines; source++) begin
+      long_table_first[source] = 0;
+      long_table_count[source] = 0;
+    end
+    line = 0;
+    for (int entry = 0; entry < int'(long_table[0]); entry++) begin
+      if (int'(long_table[entry + 1][43:32]) < line || int'(long_table[entry + 1][43:32]) >= long_table_lines) begin
+        fail($sformatf("expect.hex of %s is out of line order at entry %0d", case_dir, entry));
+        return;
+      end
+      line = int'(long_table[entry + 1][43:32]);
+      if (long_table_count[line] == 0)
+        long_table_first[line] = entry;
+      long_table_count[line]++;
+    end
+    for (int frame_line = 0; frame_line < long_lines; frame_line++)
+      long_expected += long_table_count[long_source_line(frame_line)];
+    long_line_start = new[long_lines];
+    $display("long frame: %0d lines cycling through %0d, %0d records expected", long_lines, long_distinct, long_expected);
+  endtask
+
+  function automatic real long_frame_time();
+    if (long_lines == 0)
+      return 0.0;
+    return (long_lines + 8.0) * (LONG_LINE_PIXELS + long_blank + 1) * pix_period;
+  endfunction
+
+  function automatic string long_fields(input logic [47:0] record);
+    return $sformatf("%012h (line %0d, pixel %0d, suppressed %0d, amplitude %0d)", record, record[43:32], record[31:22],
+                     record[21:16], $signed(record[15:0]));
+  endfunction
+
+  // next expected record, and its table entry with the line field of the long frame
+  function automatic logic [79:0] long_next_entry();
+    logic [79:0] entry;
+    while (long_line < long_lines && long_entry >= long_table_count[long_source_line(long_line)]) begin
+      long_line++;
+      long_entry = 0;
+    end
+    if (long_line >= long_lines)
+      return '0;
+    entry = long_table[long_table_first[long_source_line(long_line)] + long_entry + 1];
+    entry[43:32] = long_line > 4095 ? 12'd4095 : 12'(long_line);
+    return entry;
+  endfunction
+
+  function automatic void long_frame_record(input logic [47:0] record, input real finished);
+    logic [79:0] entry;
+    logic [47:0] expected;
+    int          offset;
+    int          span;
+    real         latency;
+    real         lower;
+    real         upper;
+    entry = long_next_entry();
+    if (long_line >= long_lines) begin
+      fail({"long frame: unexpected record ", long_fields(record)});
+      return;
+    end
+    expected = entry[47:0];
+    long_entry++;
+    long_checked++;
+    // the first wrong record of each line fails, so that the error limit still reaches later lines
+    if (record !== expected) begin
+      long_mismatches++;
+      if (long_line != long_failed_line)
+        fail($sformatf("long frame: record %0d is %s, expected %s", long_checked - 1, long_fields(record), long_fields(expected)));
+      long_failed_line = long_line;
+      return;
+    end
+
+    // latency from the centre pixel
+    offset = entry[63:48];
+    span = entry[79:64];
+    latency = finished - (long_line_start[long_line] + offset * pix_period);
+    lower = span * pix_period + 32.0 * core_period;
+    upper = span * pix_period + 64.0 * core_period;
+    if (latency < lower || latency > upper)
+      fail($sformatf("long frame: record %s left %0.1f ns after its pixel, outside %0.1f to %0.1f ns",
+                     long_fields(record), latency, lower, upper));
+    if ((upper - latency) / core_period < long_least_margin) begin
+      long_least_margin = (upper - latency) / core_period;
+      long_least_record = long_fields(record);
+    end
+  endfunction
+
+  task automatic long_frame_phase();
+    real limit;
+    long_line = 0;
+    long_entry = 0;
+    long_checked = 0;
+
+    // lines in turn, with the frame end before pixel long_end_pixel of the last
+    for (int line = 0; line < long_lines; line++) begin
+      for (int pixel = 0; pixel < LONG_LINE_PIXELS; pixel++) begin
+        if (line == long_lines - 1 && pixel == long_end_pixel) begin
+          @(posedge pix_clk);
+          #(drive_delay);
+          pix_valid = 1'b1;
+          pix_packet = 1'b1;
+          pix_data = {4'd1, 4'd0, 8'h01, 16'h0002};
+        end
+        @(posedge pix_clk);
+        if (pixel == 0)
+          long_line_start[line] = $realtime + pix_period;
+        #(drive_delay);
+        pix_valid = 1'b1;
+        pix_packet = 1'b0;
+        pix_data = long_pixels[(line % long_distinct) * LONG_LINE_PIXELS + pixel + 1];
+      end
+      @(posedge pix_clk);
+      #(drive_delay);
+      pix_valid = 1'b0;
+      if (line < long_lines - 1)
+        repeat (long_blank - 1) @(posedge pix_clk);
+      if (line % 1024 == 1023)
+        $display("long frame: %0d lines sent, %0d records checked at %s", line + 1, long_checked, now_text());
+    end
+
+    // records of the passes after the frame end
+    limit = long_line_start[long_lines - 1] + 5.0 * (LONG_LINE_PIXELS + long_blank) * pix_period + 200.0 * core_period;
+    while ($realtime < limit && long_checked < long_expected)
+      #(1000.0);
+    #(3000.0);
+    if (long_mismatches != 0)
+      fail($sformatf("long frame: %0d of %0d records wrong", long_mismatches, long_checked));
+    if (long_checked < long_expected)
+      fail($sformatf("long frame: %0d of %0d records received, the first missing one is %s", long_checked, long_expected,
+                     long_fields(long_next_entry())));
+
+    // counters after the frame
+    bench_phase = 1'b1;
+    bench_replies.delete();
+    send_packet({4'd2, 4'd1, 8'h08, 16'h0000});
+    send_packet({4'd2, 4'd2, 8'h05, 16'h0000});
+    send_packet({4'd2, 4'd3, 8'h06, 16'h0000});
+    #(3000.0);
+    bench_phase = 1'b0;
+    if (bench_replies.size() != 3 || field_43_32(bench_replies[0]) != 12'h108 || field_43_32(bench_replies[1]) != 12'h205
+        || field_43_32(bench_replies[2]) != 12'h306) begin
+      fail($sformatf("long frame: %0d replies to the reads of LINE_COUNT, DROPPED_PIXELS and DROPPED_RECORDS", bench_replies.size()));
+      return;
+    end
+    if (field_15_0(bench_replies[0]) != 16'(long_lines > 65535 ? 65535 : long_lines) || field_15_0(bench_replies[1]) != 0
+        || field_15_0(bench_replies[2]) != 0)
+      fail($sformatf("long frame: LINE_COUNT %0d, DROPPED_PIXELS %0d and DROPPED_RECORDS %0d after the frame", field_15_0(bench_replies[0]),
+                     field_15_0(bench_replies[1]), field_15_0(bench_replies[2])));
+    $display("long frame: %0d lines, %0d of %0d records checked, least latency margin %0.2f core cycles, record %s",
+             long_lines, long_checked, long_expected, long_least_margin, long_least_record);
+  endtask
+
+  // directed phases
+  localparam int LINE_PIXELS = 1024;
+
+  bit          phase_records_on = 1'b0;
+  logic [47:0] phase_records [$];
+  real         phase_record_times [$];
+  real         core_rise = 0.0;
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  // time that the directed phases add to a run
+  function automatic real directed_phase_time();
+    case (test_name)
+      "resets": return 900000.0;
+      "mbist": return 1200000.0;
+      "stress": return 200000.0;
+      "slow": return 200000.0;
+      default: return 0.0;
+    endcase
+  endfunction
+
+  // the transmitter reset's quiet window starts at the edge that samples its write
+  function automatic void control_sampled(input logic [31:0] word, input real sampled);
+    if (word[31:28] == 4'd1 && word[23:16] == 8'h01 && word[6]) begin
+      tx_quiet_start = sampled + 13.0 * core_period;
+      tx_quiet_end = sampled + 18.0 * core_period;
+      tx_discard_until = sampled + 48.0 * core_period;
+    end
+  endfunction
+
+  task automatic send_control(input logic [15:0] bits, output real sampled);
+    @(posedge pix_clk);
+    #(drive_delay);
+    pix_valid = 1'b1;
+    pix_packet = 1'b1;
+    pix_data = {4'd1, 4'd0, 8'h01, bits};
+    @(posedge pix_clk);
+    sampled = $realtime;
+    control_sampled(pix_data, sampled);
+    #(drive_delay);
+    pix_valid = 1'b0;
+    pix_packet = 1'b0;
+  endtask
+
+  // a line of random or equal pixels, with a packet word before pixel cut
+  task automatic send_line(input bit equal, input int cut, input logic [31:0] word);
+    for (int pixel = 0; pixel < LINE_PIXELS; pixel++) begin
+      if (pixel == cut) begin
+        @(posedge pix_clk);
+        #(drive_delay);
+        pix_valid = 1'b1;
+        pix_packet = 1'b1;
+        pix_data = word;
+      end
+      @(posedge pix_clk);
+      if (pixel == cut)
+        control_sampled(word, $realtime);
+      #(drive_delay);
+      pix_valid = 1'b1;
+      pix_packet = 1'b0;
+      pix_data = equal ? 32'h4080_4080 : $urandom;
+    end
+    @(posedge pix_clk);
+    #(drive_delay);
+    pix_valid = 1'b0;
+    pix_packet = 1'b0;
+  endtask
+
+  // a read of the bench's own, with the edge that samples it and the last beat of its reply
+  task automatic phase_read(input logic [7:0] address, input logic [3:0] tag, input real limit,
+                            output int value, output real sampled, output real finished);
+    int first;
+    first = bench_replies.size();
+    value = -1;
+    finished = -1.0;
+    @(posedge pix_clk);
+    #(drive_delay);
+    pix_valid = 1'b1;
+    pix_packet = 1'b1;
+    pix_data = {4'd2, tag, address, 16'h0000};
+    @(posedge pix_clk);
+    sampled = $realtime;
+    #(drive_delay);
+    pix_valid = 1'b0;
+    pix_packet = 1'b0;
+    while (value < 0 && $realtime < sampled + limit) begin
+      @(posedge res_clk);
+      #(0.1);
+      for (int i = first; i < bench_replies.size(); i++)
+        if (field_43_32(bench_replies[i]) == {tag, address}) begin
+          value = int'(field_15_0(bench_replies[i]));
+          finished = last_result_time;
+        end
+    end
+  endtask
+
+  // observation settings: a(x) follows the residual of the centre line, and every peak passes
+  task automatic observation_settings();
+    for (int tap = 0; tap < 5; tap++)
+      send_packet({4'd1, 4'd0, 8'h20 + 8'(tap), tap == 2 ? 16'd127 : 16'd0});
+    for (int tap = 0; tap < 5; tap++)
+      send_packet({4'd1, 4'd0, 8'h28 + 8'(tap), tap == 2 ? 16'd1 : 16'd0});
+    send_packet({4'd1, 4'd0, 8'h12, 16'h0000});
+    send_packet({4'd1, 4'd0, 8'h10, 16'h8000});
+  endtask
+
+  // memory-test start and frame end in one write
+  // After a frame of five lines the start is accepted, so the test ends the frame and the frame end finds
+  // none. No defect record may leave from the write on, during the test or in the four line periods after it.
+  task automatic mbist_frame_end_phase(input logic [15:0] bits);
+    real written;
+    real sampled;
+    real finished;
+    int  status;
+    int  failed;
+    int  late;
+    bench_phase = 1'b1;
+    phase_records_on = 1'b1;
+    phase_records.delete();
+    phase_record_times.delete();
+    observation_settings();
+    send_packet({4'd1, 4'd0, 8'h02, 16'hFFFF});
+    repeat (LINE_GAP + 8) @(posedge pix_clk);
+    for (int line = 0; line < 5; line++) begin
+      send_line(1'b0, -1, '0);
+      repeat (LINE_GAP - 1) @(posedge pix_clk);
+    end
+    repeat (400) @(posedge pix_clk);
+    send_control(bits, written);
+
+    #((MBIST_MOST + 16 + 40) * core_period);
+    phase_read(8'h02, 4'd1, 3000.0, status, sampled, finished);
+    phase_read(8'h03, 4'd2, 3000.0, failed, sampled, finished);
+    repeat (4 * (LINE_PIXELS + LINE_GAP)) @(posedge pix_clk);
+    bench_phase = 1'b0;
+    phase_records_on = 1'b0;
+
+    late = 0;
+    foreach (phase_records[i])
+      if (phase_record_times[i] > written) begin
+        if (late == 0)
+          fail($sformatf("memory test with CONTROL %04h: defect record %012h left %0.0f core cycles after the write",
+                         bits, phase_records[i], (phase_record_times[i] - written) / core_period));
+        late++;
+      end
+    if (late != 0)
+      fail($sformatf("memory test with CONTROL %04h: %0d defect records left after the write", bits, late));
+    if (status < 0 || failed < 0)
+      fail($sformatf("memory test with CONTROL %04h: no reply to the reads of STATUS and MBIST_FAIL", bits));
+    else if (status[2:0] != 3'b110 || failed != 0)
+      fail($sformatf("memory test with CONTROL %04h: STATUS %04h and MBIST_FAIL %02h after the test", bits, status, failed));
+    else if (late == 0)
+      $display("memory test with CONTROL %04h after a frame: STATUS %04h, MBIST_FAIL %02h, no defect record after the write",
+               bits, status, failed);
+  endtask
+
+  // read after a line cut by a receiver or transmitter reset
+  // The reset is a packet word before pixel 300 of the fifth line, whose pass holds candidate peaks, and the
+  // rest of the line follows. The cut pass must be dropped, so a later read of STATUS is answered as in an
+  // idle chip, whose reply ends at most one pix_clk cycle plus 19 core cycles after the edge that samples it.
+  task automatic cut_line_read_phase(input logic [15:0] bits);
+    real sampled;
+    real finished;
+    real limit;
+    int  status;
+    bench_phase = 1'b1;
+    phase_records_on = 1'b1;
+    observation_settings();
+    send_packet({4'd1, 4'd0, 8'h02, 16'hFFFF});
+    repeat (LINE_GAP + 8) @(posedge pix_clk);
+    for (int line = 0; line < 5; line++) begin
+      send_line(1'b0, line == 4 ? 300 : -1, {4'd1, 4'd0, 8'h01, bits});
+      repeat (19) @(posedge pix_clk);
+    end
+    repeat (200) @(posedge pix_clk);
+
+    limit = pix_period + 20.0 * core_period;
+    phase_read(8'h02, 4'd3, limit + 2000.0, status, sampled, finished);
+    bench_phase = 1'b0;
+    phase_records_on = 1'b0;
+    if (status < 0)
+      fail($sformatf("line cut by CONTROL %04h: no reply to a read of STATUS within %0.0f ns", bits, limit + 2000.0));
+    else if (finished - sampled > limit)
+      fail($sformatf("line cut by CONTROL %04h: the reply to a read of STATUS ended %0.1f ns after its edge, %0.1f ns allowed",
+                     bits, finished - sampled, limit));
+    else if (status[10] || status[8])
+      fail($sformatf("line cut by CONTROL %04h: STATUS %04h shows work in flight 200 cycles after the line", bits, status));
+    else
+      $display("line cut by CONTROL %04h: the reply to a read of STATUS ended %0.1f ns after its edge", bits, finished - sampled);
+  endtask
+
+  // pixels during a transmitter reset inside a line
+  // Every pixel from the write on must be counted in DROPPED_PIXELS, the one right behind the write aside.
+  task automatic reset_dropped_pixels_phase(input logic [15:0] bits, input int cut);
+    real sampled;
+    real finished;
+    int  dropped;
+    int  sent;
+    bench_phase = 1'b1;
+    send_packet({4'd1, 4'd0, 8'h10, 16'h0001});
+    send_packet({4'd1, 4'd0, 8'h02, 16'hFFFF});
+    send_packet({4'd1, 4'd0, 8'h05, 16'h0000});
+    repeat (LINE_GAP + 8) @(posedge pix_clk);
+    for (int line = 0; line < 3; line++) begin
+      send_line(1'b1, line == 2 ? cut : -1, {4'd1, 4'd0, 8'h01, bits});
+      repeat (line == 2 ? 39 : 19) @(posedge pix_clk);
+    end
+    phase_read(8'h05, 4'd4, 3000.0, dropped, sampled, finished);
+    bench_phase = 1'b0;
+    sent = LINE_PIXELS - cut;
+    if (dropped < 0)
+      fail($sformatf("DROPPED_PIXELS after CONTROL %04h in a line: no reply", bits));
+    else if (dropped != sent && dropped != sent - 1)
+      fail($sformatf("DROPPED_PIXELS after CONTROL %04h before pixel %0d of a line: %0d, %0d pixels followed the write",
+                     bits, cut, dropped, sent));
+    else
+      $display("DROPPED_PIXELS after CONTROL %04h before pixel %0d of a line: %0d of %0d", bits, cut, dropped, sent);
+  endtask
+
+  // receiver reset after a fifo overflow
+  // A burst overflows the fifo, fifo_overflow is cleared, and a receiver reset with no beat during or after
+  // it must leave the flag at 0.
+  task automatic overflow_reset_phase(input int count);
+    real sampled;
+    real finished;
+    real written;
+    int  status [3];
+    bench_phase = 1'b1;
+    send_packet({4'd1, 4'd0, 8'h02, 16'hFFFF});
+    repeat (20) @(posedge pix_clk);
+    packet_burst(count, 4.0);
+    repeat (40) @(posedge pix_clk);
+    phase_read(8'h02, 4'd5, 3000.0, status[0], sampled, finished);
+    send_packet({4'd1, 4'd0, 8'h02, 16'h0090});
+    phase_read(8'h02, 4'd6, 3000.0, status[1], sampled, finished);
+    repeat (10) @(posedge pix_clk);
+    send_control(16'h0020, written);
+    repeat (40) @(posedge pix_clk);
+    phase_read(8'h02, 4'd7, 3000.0, status[2], sampled, finished);
+    bench_phase = 1'b0;
+    if (status[0] < 0 || status[1] < 0 || status[2] < 0)
+      fail($sformatf("overflow by %0d words: no reply to a read of STATUS", count));
+    else if (!status[0][7] || status[1][7])
+      fail($sformatf("overflow by %0d words: STATUS %04h after the burst and %04h after the clear", count, status[0], status[1]));
+    else if (status[2][7])
+      fail($sformatf("overflow by %0d words: STATUS %04h after a receiver reset, fifo_overflow set again", count, status[2]));
+  endtask
+
+  // extent of a soft reset at the pins
+  // Times count from the pix_clk edge that samples the CONTROL write, with T the pix_clk period and Tc the
+  // core clock period. A beat is served in the core cycle that starts T + 2 Tc to T + 3 Tc after its edge.
+  // The pipeline and transmitter resets refuse what is served in their 16 core cycles: beats sampled up to
+  // 16 Tc after the write, and none from 17 Tc on. The receiver reset holds the pix_clk side until its
+  // synchroniser releases, so beats sampled up to 3 T + 19 Tc are ignored and those sampled later than
+  // 3 T + 20 Tc are received. A packet word sampled less than 2 Tc after the write may leave the fifo in the
+  // write's own core cycle and is then still served, where a pixel is not.
+  function automatic void reset_extent(input logic [15:0] bits, input bit packet,
+                                       output real first_refused, output real last_refused, output real first_taken);
+    first_refused = 0.0;
+    last_refused = -1.0;
+    first_taken = 0.0;
+    if (bits[6] || (bits[4] && !packet)) begin
+      last_refused = 16.0 * core_period;
+      first_taken = 17.0 * core_period;
+    end
+    if (bits[5]) begin
+      if (packet && !bits[6])
+        first_refused = 2.0 * core_period;
+      last_refused = 3.0 * pix_period + 19.0 * core_period;
+      first_taken = 3.0 * pix_period + 20.0 * core_period + 0.01;
+    end
+  endfunction
+
+  // the core cycle in which a beat sampled at the given pix_clk edge is served, counted from the last core edge:
+  // the one that starts T + 2 Tc to T + 3 Tc after the edge
+  function automatic int served_cycle(input real edge_at);
+    return int'($ceil((edge_at + pix_period + 2.0 * core_period - core_rise) / core_period - 0.0001));
+  endfunction
+
+  // waits for a pix_clk edge after which the next edge lies in the given part of the core clock period
+  task automatic pix_edge_at_phase(input int part, input int parts);
+    real phase;
+    for (int edges = 0; edges < 64; edges++) begin
+      @(posedge pix_clk);
+      phase = $realtime + pix_period - core_rise;
+      phase = phase - core_period * $floor(phase / core_period);
+      if (phase >= part * core_period / parts && phase < (part + 1) * core_period / parts)
+        break;
+    end
+  endtask
+
+  // single pixel against a soft reset
+  // After a line gap the CONTROL write is sampled in a chosen part of the core clock period and one pixel
+  // follows it at a chosen beat. STATUS.aligned and DROPPED_PIXELS then tell whether the pixel was taken as
+  // pixel 0 of a line, discarded and counted, or ignored. A pipeline reset clears the line it may have begun.
+  localparam int RESET_PHASES = 8;
+
+  task automatic reset_pixel_trial(input logic [15:0] bits, input int offset, input int part,
+                                   input real first_refused, input real last_refused, input real first_taken);
+    real written;
+    real sampled;
+    real finished;
+    real after;
+    int  status;
+    int  dropped;
+    bit  taken;
+    string refused;
+    string accepted;
+    refused = bits[5] ? "ignored" : "discarded and counted";
+    accepted = bits[5] ? "received and counted" : "taken";
+    send_packet({4'd1, 4'd0, 8'h05, 16'h0000});
+    repeat (LINE_GAP + 2) @(posedge pix_clk);
+    pix_edge_at_phase(part, RESET_PHASES);
+    send_control(bits, written);
+    if (offset > 1) begin
+      repeat (offset - 1) @(posedge pix_clk);
+      #(drive_delay);
+    end
+    pix_valid = 1'b1;
+    pix_packet = 1'b0;
+    pix_data = 32'h4080_4080;
+    @(posedge pix_clk);
+    after = $realtime - written;
+    #(drive_delay);
+    pix_valid = 1'b0;
+    repeat (40) @(posedge pix_clk);
+    phase_read(8'h02, 4'd8, 3000.0, status, sampled, finished);
+    phase_read(8'h05, 4'd9, 3000.0, dropped, sampled, finished);
+    send_packet({4'd1, 4'd0, 8'h01, 16'h0010});
+    if (status < 0 || dropped < 0) begin
+      fail($sformatf("pixel after CONTROL %04h: no reply to the reads of STATUS and DROPPED_PIXELS", bits));
+      return;
+    end
+    taken = status[9];
+
+    // the receiver reset ignores the pixel; once it ends, the pixel side has seen no gap, so it is counted
+    if (after >= first_refused - 0.001 && after <= last_refused + 0.001 && (taken || dropped != (bits[5] ? 0 : 1)))
+      fail($sformatf("pixel sampled %0.1f ns after CONTROL %04h: STATUS %04h and DROPPED_PIXELS %0d, %s up to %0.1f ns",
+                     after, bits, status, dropped, refused, last_refused));
+    if (after >= first_taken - 0.001 && (taken == bits[5] || dropped != (bits[5] ? 1 : 0)))
+      fail($sformatf("pixel sampled %0.1f ns after CONTROL %04h: STATUS %04h and DROPPED_PIXELS %0d, %s from %0.1f ns",
+                     after, bits, status, dropped, accepted, first_taken));
+  endtask
+
+  task automatic soft_reset_pixel_phase(input logic [15:0] bits);
+    real first_refused;
+    real last_refused;
+    real first_taken;
+    int  last_offset;
+    reset_extent(bits, 1'b0, first_refused, last_refused, first_taken);
+    last_offset = int'($ceil(first_taken / pix_period));
+    bench_phase = 1'b1;
+    bench_replies.delete();
+    for (int offset = 1; offset <= last_offset; offset++)
+      reset_pixel_trial(bits, offset, offset % RESET_PHASES, first_refused, last_refused, first_taken);
+    for (int offset = 1; offset <= last_offset; offset++)
+      if (offset * pix_period > last_refused - pix_period)
+        for (int part = 0; part < RESET_PHASES; part++)
+          reset_pixel_trial(bits, offset, part, first_refused, last_refused, first_taken);
+    bench_phase = 1'b0;
+    if (bits[5])
+      $display("pixel after CONTROL %04h: ignored up to %0.1f ns after the write, received from %0.1f ns", bits, last_refused, first_taken);
+    else
+      $display("pixel after CONTROL %04h: discarded and counted up to %0.1f ns after the write, taken from %0.1f ns", bits,
+               last_refused, first_taken);
+  endtask
+
+  // packet words with a bad op code at another pixel clock
+  task automatic packet_burst(input int count, input real period);
+    real saved_period;
+    saved_period = pix_period;
+    pix_period = period;
+    for (int beat = 0; beat < count; beat++) begin
+      @(posedge pix_clk);
+      #(0.4 * pix_period);
+      pix_valid = 1'b1;
+      pix_packet = 1'b1;
+      pix_data = {4'd0, 4'd0, 8'h10, 16'(beat)};
+    end
+    @(posedge pix_clk);
+    #(0.4 * pix_period);
+    pix_valid = 1'b0;
+    pix_packet = 1'b0;
+    pix_period = saved_period;
+  endtask
+
   // watchdog
   initial begin
     real limit;
     wait (stim_count != 0);
     limit = 20000.0 + (stim_count + 1000) * pix_period + 400000.0;
+    limit += long_frame_time();
+    limit += directed_phase_time();
     #(limit);
     $display("BENCH FAIL watchdog at %s", now_text());
     $finish;
@@ -1599,23 +2254,44 @@ module psi_chip_tb;
     drain();
     if (test_name == "resets") begin
       reset_crossing_phase();
-      soft_reset_phase(16'h0020, 14, 21);
-      soft_reset_phase(16'h0040, 13, 15);
-      soft_reset_phase(16'h0010, 0, 0);
-      soft_reset_phase(16'h0070, 14, 21);
+      soft_reset_phase(16'h0020);
+      soft_reset_phase(16'h0040);
+      soft_reset_phase(16'h0010);
+      soft_reset_phase(16'h0070);
+      soft_reset_pixel_phase(16'h0010);
+      soft_reset_pixel_phase(16'h0020);
+      soft_reset_pixel_phase(16'h0040);
+      reset_dropped_pixels_phase(16'h0040, 245);
+      reset_dropped_pixels_phase(16'h0050, 350);
+      cut_line_read_phase(16'h0020);
+      cut_line_read_phase(16'h0040);
       test_mode_phase();
     end
     if (test_name == "stress") begin
       pipeline_reset_phase(100, 0, 60);
       pipeline_reset_phase(0, 5, 60);
       fifo_overflow_phase();
+      for (int count = 40; count <= 61; count++)
+        overflow_reset_phase(count);
     end
     if (test_name == "mbist") begin
       mbist_timing_phase(16'h0004, 0);
       mbist_timing_phase(16'h0077, 16);
+      mbist_frame_end_phase(16'h0006);
+      mbist_frame_end_phase(16'h0046);
+      mbist_frame_end_phase(16'h0026);
+      mbist_frame_end_phase(16'h0066);
+      mbist_frame_end_phase(16'h0007);
+    end
+    if (test_name == "slow") begin
+      soft_reset_phase(16'h0020);
+      soft_reset_phase(16'h0040);
+      soft_reset_pixel_phase(16'h0020);
     end
     if (test_name == "gating")
       gating_phases();
+    if (test_name == "long_frame")
+      long_frame_phase();
     if (back_pressure)
       dropped_record_phase();
     final_checks();
