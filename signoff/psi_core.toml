@@ -133,7 +133,7 @@ reason = "fifo words are read only after the write pointer that covers them has 
 # scan
 [[retimed]]
 registers = ["u_tilt.fit[0]", "u_phase.rotation[2].stage.z_q[13]", "u_phase.rotation[4].stage.z_q[0]", "u_phase.rotation[6].stage.z_q[0]", "u_phase.rotation[8].stage.z_q[0]", "u_phase.rotation[10].stage.z_q[0]"]
-reason = "synthesis removes these six registers, which it finds constant after reset (the low bit of the fit and five bits of the CORDIC angle), and simplifies the angle and phase registers that they feed"
+reason = "synthesis removes these six registers: the low bit of the fit, which nothing reads (the residual takes bits 41 to 17 of the fit), and five bits of the CORDIC angle, which it finds constant after reset, and it simplifies the angle and phase registers that they feed"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
