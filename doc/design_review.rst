@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work, by working co
      - H
      - A receiver soft reset held by a register bit cannot be released, because the packet that clears it passes through the receiver.
      - Soft resets are self-timed pulses of 16 core cycles, timed in ``psi_cfg``.
-     - bench run ``resets``, a packet in the first cycle after each soft reset
+     - bench runs ``resets`` and ``slow``: each soft reset's extent at the pins against trains of reads and single pixels (Cobh-PSI production test, Soft resets at the pins). For the pipeline and transmitter resets the check fails when a packet served in the first core cycle after the 16 is lost and when one served in the 16 is answered. For the receiver reset it fails when a packet sampled from 3 T + 20 Tc after the write's edge is lost and when one sampled from 2 Tc to 3 T + 19 Tc is answered; a beat sampled in the core cycle between is not tested, because whether it is served depends on where the two clocks' edges fall.
    * - R4
      - H
      - The result output window fails at the slow corner when data and forwarded clock pass different cell types (1.59 ns against 1.5 ns).
@@ -160,10 +160,10 @@ The gating plan (Cobh-PSI plan, Clock gating) was reviewed once more on its own,
 
 The review also worked through a readback of counters and coefficients while the pipeline is idle, a record held in the queue through back-pressure, a receiver reset while the receiving gates are closed, the pixel side's gates, ``in_data`` holding its last valid beat, glitches of the reset term and the saturating counters, and found them handled as written. The saturating counter is part ``saturating counter`` of the run ``gating``.
 
-Review of release 1.1
----------------------
+Review of the inclusive threshold compare
+-----------------------------------------
 
-Release 1.1 (Cobh-PSI plan, Release 1.1) was reviewed once more from the specification and the change alone, without the RTL, the bench or the model, by working concrete cases through it: a ``THRESHOLD`` write in the blanking, just before a line's first pixel and inside a line, the frame-end passes, frames of equal pixels (every amplitude 0) at ``THRESHOLD`` 0x8000, 0xFFFF, 0, 1 and 0x7FFF, saturated amplitudes, equal peaks within the spacing, the reset value and the soft resets. Each finding was then checked against the reference model and the frozen RTL, and the text was changed to say what they do. The tests are parts of the release 1.1 config run (Cobh-PSI production test, Release 1.1 bench). Each part failed on the release 1.0 RTL and passes on the patched one. Severity M means that a bench written from the text could expect the wrong outcome, L that a case needed a test or a note.
+The inclusive threshold compare of release 1.1 (Cobh-PSI plan, Peaks and spacing) was reviewed once more from the specification and the change alone, without the RTL, the bench or the model, by working concrete cases through it: a ``THRESHOLD`` write in the blanking, just before a line's first pixel and inside a line, the frame-end passes, frames of equal pixels (every amplitude 0) at ``THRESHOLD`` 0x8000, 0xFFFF, 0, 1 and 0x7FFF, saturated amplitudes, equal peaks within the spacing, the reset value and the soft resets. Each finding was then checked against the reference model and the RTL of that release, and the text was changed to say what they do. The tests are parts of the config run (Cobh-PSI production test, Threshold peaks). Each part failed on the release 1.0 RTL and passes on the current one. Severity M means that a bench written from the text could expect the wrong outcome, L that a case needed a test or a note.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ Release 1.1 (Cobh-PSI plan, Release 1.1) was reviewed once more from the specifi
    * - E3
      - M
      - ``THRESHOLD`` = 0x7FFF gave no records in release 1.0. In release 1.1 a saturated amplitude of 32767 passes it, so the register no longer turns detection off.
-     - Stated in Cobh-PSI interface, Threshold. The gating run's part ``long blanking`` still expects no record of line 1 at 0x7FFF. Its defects stay below 32767, and the release 1.1 gating run passes that check.
+     - Stated in Cobh-PSI interface, Threshold. The gating run's part ``long blanking`` still expects no record of line 1 at 0x7FFF. Its defects stay below 32767, and the gating run passes that check.
      - config, saturated frame, and gating, part ``long blanking``
    * - E4
      - M
@@ -207,8 +207,8 @@ Release 1.1 (Cobh-PSI plan, Release 1.1) was reviewed once more from the specifi
    * - E7
      - L
      - A peak at ``THRESHOLD`` never replaces or drops a larger one, so every record of release 1.0 is a record of release 1.1, apart from ``suppressed``.
-     - Stated in Cobh-PSI plan, Release 1.1. The case generator checks it on every release 1.1 case.
-     - the nine runs with release 1.0 cases, whose records the patched RTL must reproduce. No side-by-side run of both RTL releases on random frames was made.
+     - None needed.
+     - not tested: no run compares the records of both compares on the same frames.
    * - E8
      - L
      - A frame of equal pixels at ``THRESHOLD`` = 0 gives a record at pixel 0 of every line in release 1.1 and none in release 1.0.
@@ -228,6 +228,6 @@ Release 1.1 (Cobh-PSI plan, Release 1.1) was reviewed once more from the specifi
      - L
      - ``THRESHOLD`` through a pipeline reset in mid-frame, and its load by the next frame.
      - None needed.
-     - config, pipeline reset, and run ``resets`` for a packet in the first cycle after each soft reset
+     - config, pipeline reset, and runs ``resets`` and ``slow`` for the soft resets at the pins
 
 The review also worked through equal neighbours and plateaus at ``THRESHOLD`` (only the first pixel of a plateau is a peak), pixel 0 at -32768 and pixel 1023, at-threshold peaks within the spacing, the record rate, queue depth and latency, the read-back of 0x8000, the pixels discarded during the frame-end passes, the memory test and the resets, and the record format, and found them handled as written. The plateau is part of the saturated frame of the config run.

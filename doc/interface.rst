@@ -39,17 +39,21 @@ pixel bits                 sample
 ``pix_data[31:24]``        ``s3``, phase step 270 degrees
 =========================  =====================================
 
-Samples are unsigned. A line is 1,024 pixel beats, pixel 0 first. The camera sends a line without gaps of 12 or more ``pix_clk`` cycles between its pixels, and leaves a blanking of at least 12 ``pix_clk`` cycles without pixel beats between lines. Packet words may be sent at any time, normally in the blanking. A packet word inside a line is served at once and does not count as a pixel.
+Samples are unsigned. A line is 1,024 pixel beats, pixel 0 first. The camera sends a line without gaps of 12 or more ``pix_clk`` cycles between its pixels, and leaves a blanking of at least 12 ``pix_clk`` cycles without pixel beats between lines. ``pix_clk`` may stop in the line blanking once 12 cycles without a pixel beat, and one cycle after the last packet word, have passed. Packet words may be sent at any time, normally in the blanking. A packet word inside a line is served at once and does not count as a pixel.
 
 Line alignment
 ~~~~~~~~~~~~~~
 
-The receiver counts pixels into lines. After ``rst_n``, a receiver or pipeline reset, and the end of a memory test, the receiver is unaligned. It then discards pixels, counting them in ``DROPPED_PIXELS``, until it has seen at least 12 consecutive ``pix_clk`` cycles without a pixel beat. The next pixel is pixel 0 of a line, and that line is the first line of a frame. A pixel that follows a gap of 12 or more cycles while pixels 1 to 1,023 of a line are expected sets ``STATUS.framing`` and is still counted as the next pixel of the line.
+The receiver counts pixels into lines. After ``rst_n``, any soft reset and the end of a memory test, the receiver is unaligned. It then discards pixels, counting them in ``DROPPED_PIXELS``, until it has seen at least 12 consecutive ``pix_clk`` cycles without a pixel beat. The next pixel is pixel 0 of a line, and that line is the first line of a frame. A pixel that follows a gap of 12 or more cycles while pixels 1 to 1,023 of a line are expected sets ``STATUS.framing`` and is still counted as the next pixel of the line.
 
 Frames
 ~~~~~~
 
-A frame is the run of lines of one scan. The first line after alignment, after a frame-start command and after a frame end is the first line of a new frame, and ``FRAME_COUNT`` is incremented when it starts. The frame-end command is sent after the last line. The chip then processes the four remaining passes (Cobh-PSI plan, Frames and passes) with the last line repeated, each pass starting one measured line period after the previous one, so that every record leaves at the same delay after its pixel as within a frame. The stage may move while the passes run. Pixels that arrive before the last pass has released its last pixel are discarded and counted in ``DROPPED_PIXELS``, and the receiver then waits for a line gap to align again. The host must therefore leave at least four line periods plus 64 core cycles between the last pixel of a frame and the first pixel of the next one.
+A frame is the run of lines of one scan. The first line after alignment, after a frame-start command and after a frame end is the first line of a new frame, and ``FRAME_COUNT`` is incremented when it starts. A frame may have any number of lines. The ``line`` field of its records saturates at 4095.
+
+The frame-end command is sent after the last line L. The chip then processes the four remaining passes (Cobh-PSI plan, Frames and passes) with the last line repeated. Pass L + p (p = 1 to 4) starts as long after the first pixel of line L as that pixel came after the first pixel of line L - p, less one core cycle, so that every record leaves at the same delay after its pixel as within a frame, to within the rounding of those times to the core cycle. This holds for line periods below 2^20 core cycles (9.1 ms) and a last line shorter than 2^16 core cycles (570 us) from its first to its last pixel, because the line timer and the line span saturate there. A frame of fewer than five lines uses its first line period for the periods that it lacks. A pass starts no earlier than 14 core cycles after the line or pass before it has released its last pixel, which is the least blanking of two received lines at 100 MHz. A gap or a pause of ``pix_clk`` that lengthens the last line can therefore hold the passes back, and the records of the last four lines then leave later by the time held. A frame end received later than one line period after the last line's first pixel starts the first pass at once, and the records of the last four lines leave later by that delay, so their bound in Order and latency grows by the delay plus four core cycles. The stage may move while the passes run.
+
+Pixels that arrive before the last pass has released its last pixel, or in the 13 core cycles after, are discarded and counted in ``DROPPED_PIXELS``, so a pixel is taken at the earliest in the 14th core cycle after that release. The receiver then waits for a line gap to align again. The host must therefore leave at least four line periods plus 64 core cycles between the last pixel of a frame and the first pixel of the next one, and more when the passes are held or the frame end is late.
 
 A frame-end command received during a line takes effect when that line is complete. A frame-start command inside a frame ends the frame without its remaining passes, so the records of its last four lines are not produced.
 
@@ -67,25 +71,25 @@ bits       field       meaning
 15:0       ``data``    write data, ignored by a read
 =========  ==========  =============================================
 
-Packets are served in arrival order, one per core cycle at most. A write to an address that is not in the register table, or to a read-only register, and a packet with another ``op`` set ``STATUS.packet_error`` and change nothing else. A read of any address is answered by a reply record. At most four reads may be outstanding, where a read is outstanding from its packet until the last beat of its reply has been transferred. A fifth read is refused and sets ``STATUS.read_overflow``, and no reply is sent for it. The receiver never stalls.
+Packets are served in arrival order, one per core cycle at most. A packet is served in the core cycle that starts one ``pix_clk`` period plus two to three core cycles after the ``pix_clk`` edge that samples it (27 to 37 ns at 100 MHz). A register follows the beat, command or event that moves it by at most four core cycles from the cycle in which that beat is served: two for the counters, three for ``STATUS.flush_busy`` and ``mbist_busy`` and four for ``mbist_refused`` after the ``CONTROL`` write. A read sampled three or more beats after a beat therefore returns a value that includes it. A write to an address that is not in the register table, or to a read-only register, and a packet with another ``op`` set ``STATUS.packet_error`` and change nothing else. A read of any address is answered by a reply record. At most four reads may be outstanding, where a read is outstanding from the core cycle in which it is served until the last beat of its reply has been transferred, so a read that reaches the pins shortly before the last beat of a reply may still be taken. A fifth read is refused and sets ``STATUS.read_overflow``, and no reply is sent for it. The receiver never stalls.
 
 Registers
 ---------
 
 Registers are 16 bits wide. Only ``rst_n`` resets them. Bits not listed read 0 and ignore writes.
 
-=========  =======================  ======  ==========  ======================================================================
+=========  =======================  ======  ==========  =============================================================================================================================
 address    name                     access  reset       function
-=========  =======================  ======  ==========  ======================================================================
+=========  =======================  ======  ==========  =============================================================================================================================
 0x00       ``ID``                   R       0xC0B5      identification
 0x01       ``CONTROL``              W       0           command bits, act once per write, read 0
 0x02       ``STATUS``               R/W1C   0           status flags, a write of 1 clears a sticky flag
 0x03       ``MBIST_FAIL``           R       0           bit i set when macro i failed in the last memory test
-0x04       ``MBIST_ADDR``           R       0           first failing word address of the last memory test, bits 8:0
+0x04       ``MBIST_ADDR``           R       0           first failing word address of the last memory test, bits 8:0, 0 after a test without failure
 0x05       ``DROPPED_PIXELS``       R/W     0           pixels discarded, saturating at 0xFFFF, any write clears
-0x06       ``DROPPED_RECORDS``      R/W     0           defect records lost to a full record queue, saturating, any write clears
+0x06       ``DROPPED_RECORDS``      R/W     0           defect records lost to a full record queue or a transmitter reset, saturating, any write clears
 0x07       ``SUPPRESSED_PEAKS``     R/W     0           peaks removed by the spacing rule, saturating, any write clears
-0x08       ``LINE_COUNT``           R       0           lines received in the current frame, saturating
+0x08       ``LINE_COUNT``           R       0           lines of the current frame, counted at each line's last pixel and cleared when the next frame's first line starts, saturating
 0x09       ``FRAME_COUNT``          R       0           frames started, wrapping
 0x10       ``THRESHOLD``            R/W     0x0100      least amplitude of a defect peak, signed, double-buffered
 0x11       ``MOD_MIN``              R/W     0x0010      least modulation of a usable pixel, bits 9:0, double-buffered
@@ -93,28 +97,28 @@ address    name                     access  reset       function
 0x13       ``TILT_MODE``            R/W     0           bit 0: 0 removes the line fit, 1 removes the line mean only, double-buffered
 0x20-0x24  ``VCOEF0``-``VCOEF4``    R/W     see below   vertical coefficients, signed, bits 7:0, double-buffered
 0x28-0x30  ``HCOEF0``-``HCOEF8``    R/W     see below   horizontal coefficients, signed, bits 9:0, double-buffered
-=========  =======================  ======  ==========  ======================================================================
+=========  =======================  ======  ==========  =============================================================================================================================
 
 Coefficients ``HCOEF`` at and above ``FILTER_TAPS`` do not exist and are handled as unmapped addresses. The reset coefficients are ``VCOEF`` = 8, 32, 48, 32, 8 and ``HCOEF`` = -32, 16, 64, 16, -32 for the built ``FILTER_TAPS`` of 5 (-16, -32, 16, 64, 16, -32, -16 at 7 taps, and the same set with a 0 at each end at 9). A read returns the last value written, sign-extended to 16 bits for signed fields, whether or not a line has loaded it yet.
 
 ``CONTROL`` bits:
 
-===  ====================  =============================================================================
+===  ====================  ========================================================================================================================
 bit  name                  action of a 1
-===  ====================  =============================================================================
+===  ====================  ========================================================================================================================
 0    ``frame_start``       the next line is the first line of a frame
-1    ``frame_end``         the current frame ends and its remaining passes run
+1    ``frame_end``         the current frame ends and its remaining passes run, ignored when no frame is in progress and while the memory test runs
 2    ``mbist_start``       starts the memory test, unless pixels are in flight
 4    ``reset_pipeline``    resets the pixel pipeline from ``psi_phase`` to ``psi_peak``
 5    ``reset_rx``          resets the receiver, on both sides of its FIFO
 6    ``reset_tx``          resets the transmitter, its queues and the result port
-===  ====================  =============================================================================
+===  ====================  ========================================================================================================================
 
 ``STATUS`` bits:
 
-===  ====================  =====  ====================================================================
+===  ====================  =====  ====================================================================================================================================
 bit  name                  kind   set when
-===  ====================  =====  ====================================================================
+===  ====================  =====  ====================================================================================================================================
 0    ``mbist_busy``        live   the memory test runs
 1    ``mbist_done``        W1C    the memory test has ended
 2    ``mbist_pass``        live   the last memory test found no fault
@@ -123,10 +127,12 @@ bit  name                  kind   set when
 5    ``read_overflow``     W1C    a fifth outstanding read was refused
 6    ``framing``           W1C    a line gap was seen inside a line
 7    ``fifo_overflow``     W1C    the receive FIFO was full when a beat arrived
-8    ``flush_busy``        live   the passes after a frame end run
-9    ``aligned``           live   the receiver is aligned to lines
-10   ``pipeline_busy``     live   pixels or line-end work are in flight
-===  ====================  =====  ====================================================================
+8    ``flush_busy``        live   the passes after a frame end run, and for 13 core cycles after the last
+9    ``aligned``           live   the receiver is aligned to lines, set when pixel 0 of a line is taken
+10   ``pipeline_busy``     live   pixels or line-end work are in flight, which ends at most one ``pix_clk`` period plus 36 core cycles after the ``pix_clk`` edge that samples a line's last pixel
+===  ====================  =====  ====================================================================================================================================
+
+A receiver reset never sets ``fifo_overflow``, and it drops an overflow that is still crossing into the core clock when it starts.
 
 Double-buffered registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,7 +187,7 @@ Order and latency
 
 Defect records leave in the order of their lines and, within a line, of their pixels. Replies leave in the order of their reads. A reply is started only when no defect record waits and ``psi_peak`` holds no candidate peak, so a reply and a defect record ready at once leave the defect record first. Apart from this the order of replies relative to defect records is free.
 
-Without back-pressure, and with pixels at 100 MHz and no gaps within lines, the last beat of a defect record is transferred within four line periods plus 64 core cycles after the rising ``pix_clk`` edge that sampled its centre pixel, and no earlier than four line periods plus 32 core cycles. A line period is the time between the first pixels of two successive lines. The peak hold counts pixels, so at a slower pixel clock or with gaps within a line a record held inside the line leaves later than this bound by the extra time of those 11 pixels. A slower pixel clock is allowed. Record queue and reply buffer sizes are in the Cobh-PSI plan, Result path. With back-pressure, a defect record that finds the queue full is dropped and counted in ``DROPPED_RECORDS``. Replies are never dropped.
+Without back-pressure, and with pixels at 100 MHz and no gaps within lines, the last beat of a defect record is transferred within four line periods plus 64 core cycles after the rising ``pix_clk`` edge that sampled its centre pixel, and no earlier than four line periods plus 32 core cycles. A line period is the time between the first pixels of two successive lines. The peak hold counts pixels, so at a slower pixel clock or with gaps within a line a record held inside the line leaves later than this bound by the extra time of 14 + (``FILTER_TAPS`` - 1) / 2 pixels (16 at the built 5 taps). Besides the 11 pixels of the hold, the record waits for its right neighbour, the horizontal look-ahead and two more pixel-paced stages. A slower pixel clock is allowed. Record queue and reply buffer sizes are in the Cobh-PSI plan, Result path. With back-pressure, a defect record that finds the queue full is dropped and counted in ``DROPPED_RECORDS``. Replies are never dropped.
 
 Resets
 ------
@@ -195,14 +201,16 @@ pipeline reset      ``CONTROL.reset_pipeline``        ``psi_phase`` to ``psi_pea
 transmitter reset   ``CONTROL.reset_tx``              record queue, reply buffer, outstanding reads, serialiser, result port  16 core cycles, self-timed
 ==================  ================================  ======================================================================  ==============================
 
-``rst_n`` is asserted asynchronously and released in each clock domain by its own synchroniser, two cycles of that domain's clock after ``rst_n`` rises. The 50 ns minimum covers five cycles of the slowest clock that it clears, ``pix_clk``. A soft reset is a pulse of 16 core cycles timed by a counter in ``psi_cfg``, which is not reset by it. The pipeline and transmitter resets act synchronously in the core clock. The receiver reset reaches the ``pix_clk`` side of the FIFO through that domain's reset synchroniser, and 16 core cycles cover its two-cycle release and the pointer synchronisers. Soft resets may overlap and are held off in test mode.
+``rst_n`` is asserted asynchronously and released in each clock domain by its own synchroniser, two cycles of that domain's clock after ``rst_n`` rises. The 50 ns minimum covers five cycles of the slowest clock that it clears, ``pix_clk``. A soft reset is a pulse of 16 core cycles timed by a counter in ``psi_cfg``, which is not reset by it. The pipeline and transmitter resets act synchronously in the core clock. The receiver reset reaches the ``pix_clk`` side of the FIFO through that domain's reset synchroniser, which releases that side two ``pix_clk`` cycles after the 16 core cycles end. Soft resets may overlap and are held off in test mode.
 
-While the logic behind a port is in reset, the port accepts no transfer. During a receiver reset pixel beats and packet words are ignored. During a pipeline reset pixels are discarded and counted. During a transmitter reset ``res_valid`` is 0, records are discarded and counted in ``DROPPED_RECORDS``, and reads are answered with no reply. Registers keep their values through every soft reset. A packet sent in the first core cycle after a soft reset ends is served. Every reset leaves the receiver unaligned.
+At the pins a soft reset is counted from the ``pix_clk`` edge that samples its ``CONTROL`` write. The pipeline and transmitter resets act on every beat served in the 16 core cycles after the write, which at 100 MHz is every beat sampled from the next edge up to 130 ns later and none sampled 150 ns or more later. The receiver reset ignores every beat sampled from the second edge up to the second edge after one ``pix_clk`` period plus 19 core cycles (190 ns at 100 MHz), and serves every beat from the third edge after one period plus 20 core cycles (210 ns). A packet word sampled at the edge right after the write may still be served. A packet sent after a soft reset has ended in this sense is served.
+
+While the logic behind a port is in reset, the port accepts no transfer. During a receiver reset pixel beats and packet words are ignored. During a pipeline or transmitter reset every pixel beat is discarded and counted in ``DROPPED_PIXELS``. During a transmitter reset ``res_valid`` is 0, records that arrive at the record queue are discarded and counted in ``DROPPED_RECORDS``, records already queued or on the port when it starts are lost without a count, and reads are answered with no reply. A receiver or transmitter reset that cuts a line ends its frame without the remaining passes. It also starts a pipeline reset of the same 16 core cycles, so records of the cut pass, and of the pass before it, that have not reached the record queue are lost. The soft resets do not stop a memory test that runs. Registers keep their values through every soft reset. Every reset leaves the receiver unaligned.
 
 Memory test
 -----------
 
-A write of ``CONTROL.mbist_start`` starts the March C- test of all seven macros (Cobh-PSI plan, Memory test and scan) when no pixel is in flight, that is when ``STATUS.pipeline_busy`` and ``STATUS.flush_busy`` are 0 and no pixel of a line has been received since the last complete line. Otherwise the start is refused, ``STATUS.mbist_refused`` is set and nothing else changes. From an accepted start until the test ends, pixels are discarded and counted, and packets are served, so ``STATUS`` may be polled. The test takes 10,240 operations and a few cycles of setup: ``STATUS.mbist_busy`` is 1 for at least 10,240 and at most 10,400 core cycles after the accepted start. A start written together with soft resets is accepted when they end, 16 core cycles later. At its end ``STATUS.mbist_done`` is set, ``mbist_pass``, ``MBIST_FAIL`` and ``MBIST_ADDR`` are updated, the receiver is unaligned and the next line is the first line of a frame. A start written while the test runs is ignored.
+A write of ``CONTROL.mbist_start`` starts the March C- test of all seven macros (Cobh-PSI plan, Memory test and scan) when no pixel is in flight, that is when ``STATUS.pipeline_busy`` and ``STATUS.flush_busy`` are 0 and no pixel of a line has been received since the last complete line. Otherwise the start is refused, ``STATUS.mbist_refused`` is set and nothing else changes. From an accepted start until the test ends, pixels are discarded and counted, frame-end commands are ignored, and packets are served, so ``STATUS`` may be polled. The test takes 10,240 operations and a few cycles of setup: ``STATUS.mbist_busy`` is 1 for at least 10,240 and at most 10,400 core cycles after the accepted start. A start written together with soft resets is accepted when they end, 16 core cycles later. At its end ``STATUS.mbist_done`` is set, ``mbist_pass``, ``MBIST_FAIL`` and ``MBIST_ADDR`` are updated, the receiver is unaligned and the next line is the first line of a frame. A start written while the test runs is ignored.
 
 Requests that meet
 ------------------
@@ -225,6 +233,10 @@ Requests that meet
      - refused, ``STATUS.mbist_refused``
    * - memory-test start during the memory test
      - ignored
+   * - frame-end command during the memory test, also in the ``CONTROL`` write of an accepted start
+     - ignored, because the test ends the frame
+   * - receiver or transmitter reset during a line
+     - the pipeline is reset with it, and the frame ends without its remaining passes
    * - frame-end command during a line
      - takes effect when the line is complete
    * - frame-start command during the passes after a frame end
@@ -241,3 +253,5 @@ Requests that meet
      - soft resets first, then ``mbist_start``, then ``frame_end``, then ``frame_start``
    * - write of 1 to a W1C flag in the cycle that sets it
      - the flag stays set
+   * - W1C write and an event that sets the same flag within a few core cycles of each other at the pins
+     - either order

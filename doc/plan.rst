@@ -80,7 +80,7 @@ unit                line in pass n                 rows used
 
 So the record of a pixel in line c is produced in pass c + 4. Lines outside the frame are replaced by the nearest line of the frame. Line 0 is its own upper neighbour in the quality window and stands for lines -1 and -2 in the vertical filter, and its fringe orders are taken from the left, starting at order 0 at pixel 0. No stored line of an earlier frame or of power-up is read.
 
-After the frame-end command the passes L + 1 to L + 4 follow the last line L with no received pixels. Their slots carry the positions only, and every row beyond line L is replaced by line L. A pass starts one line period after the previous pass, where the line period is the number of core cycles between the first pixels of lines L - 1 and L (of line L and its own last pixel plus 16 cycles when the frame has one line). Within such a pass pixel i is released at cycle floor(i * A / 1023) after the pass start, where A is the number of core cycles from the first to the last pixel of line L. The records of the last four lines therefore leave at the delay that they would have had within the frame. Shadow settings are loaded only by passes of received lines.
+After the frame-end command the passes L + 1 to L + 4 follow the last line L with no received pixels. Their slots carry the positions only, and every row beyond line L is replaced by line L. ``psi_frame`` keeps the last four line periods, each the number of core cycles between the first pixels of two successive lines, and the passes replay them newest first: pass L + 1 starts one period of line L after the first pixel of line L, and each later pass one period of the line before after the pass before it, so pass L + p starts as long after line L as line L came after line L - p. The frame end advances the timer by one core cycle, so every pass starts one cycle earlier than that, which keeps the rounding of the measured times to the core cycle from making a pass record later than the latest within a frame. A frame of two to four lines uses its first period for the periods that it lacks, and a frame of one line the time from its first to its last pixel plus 16 cycles. Within such a pass pixel i is released at cycle floor(i * A / 1023) after the pass start, where A is the number of core cycles from the first to the last pixel of line L. A pass starts no earlier than 14 core cycles after the last slot of the line or pass before it, the least blanking of two received lines at 100 MHz, which ``psi_tilt`` needs to load its fit and ``psi_filter`` to emit its last pixels; after the last pass pixels are discarded for the same 14 cycles. The records of the last four lines therefore leave at the delay that they would have had within the frame, for line periods below 2^20 core cycles (9.1 ms) and a last line shorter than 2^16 core cycles (570 us) from its first to its last pixel, where the line timer and the line span saturate. When the blanking holds a pass back, as after a last line with a gap or a pause of ``pix_clk``, every later pass starts 14 cycles after the one before has ended, so the rounding of A adds up over the passes. Line numbers in the slots are 13 bits. From line 8188 on they run through 8188 to 8191 in turn, so the macros of ``psi_quality`` and ``psi_filter``, whose roles follow the low bits of the line, keep alternating, and the record's line field saturates at 4095. A receiver or transmitter reset that cuts a line also resets the pipeline, which drops the cut pass together with the candidate that ``psi_peak`` holds. Shadow settings are loaded only by passes of received lines.
 
 Processing
 ----------
@@ -126,7 +126,7 @@ For centre line c, ``v(x) = sum over j = 0..4 of VCOEF[j] * r[c - 2 + j](x)`` wi
 Peaks and spacing
 ~~~~~~~~~~~~~~~~~
 
-Pixel x is a peak when ``a(x) >= THRESHOLD``, ``a(x) > a(x-1)`` and ``a(x) >= a(x+1)``, with ``a(-1) = a(1024) = -32768``. Release 1.0 used ``a(x) > THRESHOLD``, so a pixel at exactly the threshold was no peak there. Because ``a(-1)`` is -32768, pixel 0 of a line whose amplitude is flat (``a(0) = a(1)``, such as 0 on a frame of equal pixels) is a peak whenever ``a(0)`` reaches ``THRESHOLD`` and is above -32768. In release 1.1 a ``THRESHOLD`` of 0 or below therefore gives a record at pixel 0 of every such line. Peaks are taken in pixel order within a line. The first becomes the candidate. A later peak within 11 pixels of the candidate replaces it if its amplitude is larger, and is dropped otherwise. Either way one peak is suppressed and counted. The candidate is kept once 11 further pixels have passed without a replacement, or when the line ends. A kept peak becomes a defect record. Its ``suppressed`` field counts the peaks suppressed in the line, in pixel order, after the previous record of the line was kept. It therefore includes the peaks that were dropped while its own peak was the candidate, also those after its pixel (peaks of equal amplitude at pixels 100 and 105 give one record at pixel 100 with ``suppressed`` = 1). Kept peaks of one line are at least 12 pixels apart, and no peak within 11 pixels after a kept peak is larger. The spacing bounds the record rate at one per 12 pixels, which the result port sustains, and the hold takes the place of a queue wait in the latency budget.
+Pixel x is a peak when ``a(x) >= THRESHOLD``, ``a(x) > a(x-1)`` and ``a(x) >= a(x+1)``, with ``a(-1) = a(1024) = -32768``. Because ``a(-1)`` is -32768, pixel 0 of a line whose amplitude is flat (``a(0) = a(1)``, such as 0 on a frame of equal pixels) is a peak whenever ``a(0)`` reaches ``THRESHOLD`` and is above -32768. A ``THRESHOLD`` of 0 or below therefore gives a record at pixel 0 of every such line. Peaks are taken in pixel order within a line. The first becomes the candidate. A later peak within 11 pixels of the candidate replaces it if its amplitude is larger, and is dropped otherwise. Either way one peak is suppressed and counted. The candidate is kept once 11 further pixels have passed without a replacement, or when the line ends. A kept peak becomes a defect record. Its ``suppressed`` field counts the peaks suppressed in the line, in pixel order, after the previous record of the line was kept. It therefore includes the peaks that were dropped while its own peak was the candidate, also those after its pixel (peaks of equal amplitude at pixels 100 and 105 give one record at pixel 100 with ``suppressed`` = 1). Kept peaks of one line are at least 12 pixels apart, and no peak within 11 pixels after a kept peak is larger. The spacing bounds the record rate at one per 12 pixels, which the result port sustains, and the hold takes the place of a queue wait in the latency budget.
 
 Pipeline
 --------
@@ -158,7 +158,7 @@ A record never waits behind another, because kept peaks are at least 12 pixels a
 Result path
 ~~~~~~~~~~~
 
-The record queue holds four records and the reply buffer four replies, which is also the limit on outstanding reads. Without back-pressure the queue never holds more than one record.
+The record queue holds four records, the one being sent included, and the reply buffer four replies, which is also the limit on outstanding reads. Without back-pressure the queue never holds more than one record.
 
 Clocks and resets
 -----------------
@@ -256,12 +256,3 @@ Power
 ~~~~~
 
 The partition's grid has Metal1 followpins, horizontal Metal5 straps across the core that cross the Metal4 supply pins of the four unturned macros, and vertical TopMetal1 straps that are its supply pins. Over the turned east column the TopMetal1 straps are denser (20 um pitch, with straps over the ``VDD!`` stripes by the pin edge), and a macro grid adds stacked vias from them down to the macros' horizontal Metal4 pins. A separate macro grid with straps of its own would cut the core grid's straps over the column, and the partition has no higher layer to join them again. The top has a core ring on TopMetal1 and TopMetal2 joined to the four ``VDD`` and four ``VSS`` pads, and TopMetal2 straps onto the partition's TopMetal1 pins. Signals use Metal1 to Metal5. The static IR-drop limit of 3% is shared as 2.0% in the partition and 1.0% at the top.
-
-Release 1.1
------------
-
-Release 1.1 is an ECO on the signed-off release 1.0. It changes one rule, the threshold compare of Peaks and spacing, from ``a(x) > THRESHOLD`` to ``a(x) >= THRESHOLD``. Everything else is unchanged, including the ``THRESHOLD`` register, its load at pixel 0 of a received line, the spacing rule, the record format, the latency and the throughput.
-
-A pixel at exactly the threshold is therefore a peak like any other in release 1.1, while release 1.0 ignored it. It leaves a record when the spacing rule keeps it, and is otherwise counted in ``SUPPRESSED_PEAKS`` and in the ``suppressed`` field of the kept record.
-
-The reference model takes the release as an option. The cases whose records or replies differ between the releases (dense and gating) have release 1.1 copies. The release 1.1 config case adds frames with peaks exactly at the threshold, one below it and far from it, described in Cobh-PSI production test, Release 1.1 bench. Every record of release 1.0 is also a record of release 1.1 with the same stimulus, apart from its ``suppressed`` field, because a peak at the threshold never replaces or drops a larger one. The case generator checks this on every release 1.1 case.

@@ -188,18 +188,31 @@ run               stimulus and checks
                   then two pipeline resets in a stream of pixels at that rate: one inside a line after a
                   line gap, one in the blanking with pixels that follow a line gap while the reset runs. Every
                   pixel after the ``CONTROL`` write must be counted in ``DROPPED_PIXELS``, and none may set
-                  ``STATUS.framing``. Last, a burst of 64 packet words at 200 MHz overfills the receive FIFO,
-                  which must set ``STATUS.fifo_overflow``
+                  ``STATUS.framing``. Then a burst of 64 packet words at 200 MHz overfills the receive FIFO,
+                  which must set ``STATUS.fifo_overflow``. Last, 22 rounds of a burst of 40 to 61 packet words
+                  at 250 MHz, a W1C clear of ``fifo_overflow`` and a receiver reset with no beat during or
+                  after it: ``fifo_overflow`` must read 1, then 0, and 0 again after the reset
 ``resets``        every soft reset in the blanking and inside lines, a frame end after a receiver reset that
                   cut a line, which must start no passes, all three soft resets at once, and the chip reset
-                  inside a frame from a random start, then the chip reset at 12 points of a packet's crossing
-                  and each soft reset against a train of reads. Last, ``test_mode`` is raised and lowered while
-                  ``rst_n`` is 0: ``res_clk`` must follow ``core_clk`` and ``res_valid`` stay 0, and a read
-                  after the reset is answered
+                  inside a frame from a random start, a receiver and a transmitter reset inside the fifth line
+                  of a frame of random lines, each followed by a frame that must not see the cut pass, then the
+                  chip reset at 12 points of a packet's crossing. Each soft reset against reads and single
+                  pixels at the pins (see Soft resets at the pins). ``DROPPED_PIXELS`` after a transmitter
+                  reset before pixel 245 of a line, and with the pipeline reset before pixel 350, must count
+                  every pixel that follows the write. A read of ``STATUS`` after a line cut by a receiver or a
+                  transmitter reset, with no pixel after it, must be answered within one ``pix_clk`` period
+                  plus 19 core cycles of its edge. Last, ``test_mode`` is raised and lowered while ``rst_n`` is
+                  0: ``res_clk`` must follow ``core_clk`` and ``res_valid`` stay 0, and a read after the reset
+                  is answered
 ``config``        every register read, written and read back, unmapped and read-only writes, the ignored data
                   field of a read, and settings written at line boundaries
 ``frames``        frame end inside a line, frame start during the passes, a line sent too early, a frame ended
-                  by a frame start, and a frame of one line
+                  by a frame start, and a frame of one line. Then 13 frames of five lines 9,494 cycles apart,
+                  whose lines step their phase against the core clock, so that the measured periods round both
+                  ways, two frames whose last line has a gap of 11 and of 8 cycles at pixel 500 with the frame
+                  end as the next beat after its last pixel, so the first pass waits for the blanking, and a
+                  line whose first pixel comes two core cycles after the last pass has released its last
+                  pixel, then a frame start and a frame of three lines
 ``dense``         peaks closer than the spacing, rising and falling chains, defects at both ends of lines, and
                   dirt where the quality scores choose the fringe order
 ``errors``        bad op codes, read-only and unmapped writes, a fifth outstanding read, packets inside lines
@@ -207,15 +220,38 @@ run               stimulus and checks
 ``backpressure``  the workload case with ``res_ready`` patterns, records lost only to a full queue and counted
                   in ``DROPPED_RECORDS``
 ``mbist``         the memory test, its refusal with pixels in flight, a start during the test, and
-                  ``STATUS.mbist_busy`` within 10,240 and 10,400 core cycles with and without soft resets
+                  ``STATUS.mbist_busy`` within 10,240 and 10,400 core cycles with and without soft resets.
+                  Then ``CONTROL`` = 0x0006, 0x0046, 0x0026, 0x0066 and 0x0007 after a frame of five lines:
+                  the test must run and pass, and no defect record may leave from the write to four line
+                  periods after the test
 ``mbist_fault``   bit 30 of words 347 and 421 of ``u_hl2`` stuck at 0, and in each of the other six macros a
                   coupled cell: a 0 written to bit 12 of word 101 clears that bit of word 100, which only a
                   read of what word 100 stores can find. ``MBIST_FAIL`` must read 0x7F, with bit 5 from the
                   stuck cells, and ``MBIST_ADDR`` 347, the first failing read of the ascending elements, since
                   the coupled cells fail only in the fifth element
 ``slow``          a 25 ns pixel clock, a memory-test start after a line with a late last pixel, and one pixel
-                  in eight cycles
+                  in eight cycles, then the receiver and transmitter resets against reads and the receiver
+                  reset against single pixels at that clock
 ================  ==========================================================================================
+
+Soft resets at the pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Cobh-PSI interface, Resets, states each soft reset's extent from the ``pix_clk`` edge that samples its ``CONTROL`` write. The bench judges every beat against it. With T the ``pix_clk`` period and Tc the core clock period:
+
+=====================  =====================================================  =====================================================
+reset                  refused                                                served
+=====================  =====================================================  =====================================================
+receiver               every beat sampled from 2 Tc to 3 T + 19 Tc after      every beat sampled from 3 T + 20 Tc on
+                       the write (ignored)
+pipeline, transmitter  every beat served in the 16 core cycles after the      every beat served in a later core cycle
+                       write's, where a beat is served in the core cycle
+                       that starts T + 2 Tc to T + 3 Tc after its edge
+=====================  =====================================================  =====================================================
+
+The pipeline reset refuses pixels only (discarded and counted), the transmitter reset pixels (discarded and counted) and reads (no reply). Each soft reset and all three at once meet a train of reads of ``ID`` in 28 rounds: in the first 12 a read follows every 12 beats from a different first beat, so that every beat from 1 to 72 after the write is tried, and in the other 16, each with the write sampled in another sixteenth of the core clock period, reads at beats 1 and 2 and at every beat within two ``pix_clk`` periods of the reset's end. For the pipeline and transmitter resets the bench computes the core cycle in which each read is served from the clock edges, so the check has no undecided beat: it fails when a read served in the first core cycle after the 16 is lost and when one served in the 16 is answered. For the receiver reset a beat sampled between 3 T + 19 Tc and 3 T + 20 Tc may be ignored or served, depending on where the core clock edges fall against the ``pix_clk`` synchroniser's; the bench places no beat there at 25 ns, and at 10 ns the beat 200 ns after the write is left open. Single pixels after each soft reset, after a line gap and at eight phases of the core clock, are judged in the same windows through ``STATUS.aligned`` and ``DROPPED_PIXELS``.
+
+On copies of ``psi_cfg``, not kept, with the receiver or the transmitter reset one core cycle shorter or longer, the ``resets`` run failed all four times, the shorter transmitter reset through the exact check of the served core cycle.
 
 Clock-gating run
 ~~~~~~~~~~~~~~~~
@@ -270,12 +306,29 @@ transmitter stall      ``u_cg_serial`` of ``psi_tx`` enabled only when a beat ca
 reset hold             the pixel port's valid register released by the core clock's reset synchroniser
 =====================  ====================================================================================================
 
-Release 1.1 bench
-~~~~~~~~~~~~~~~~~
+Long-frame run
+~~~~~~~~~~~~~~
 
-``make bench-eco1`` runs the same twelve runs on the release 1.1 sources, which ``scripts/eco1_sources.sh`` makes in ``build/eco1/src`` from the frozen RTL and bench with the patches of ``eco/eco1`` applied. The runs ``config``, ``dense`` and ``gating`` take the release 1.1 cases in ``tests/cases/release_1_1``. The other nine keep the release 1.0 cases, whose records and replies the model gives unchanged for release 1.1 (``make cases-check-eco1``), so the patched RTL must reproduce the records of release 1.0 there.
+A frame may have more lines than the record's line field can number, and every line must still give its own records, with the line field held at 4095. The run ``long_frame`` sends one frame of 4,110 lines, about 4.9 million core cycles, which is too long for the sign-off runs. ``make long-frame`` runs it alone through ``scripts/long_frame.sh``, which checks the case against the model, builds the bench with Verilator as sign-off does and fails on a build error, a failed check or a time-out. It takes about 90 s, of which the run is 50 s.
 
-With ``+threshold_peaks`` the ``config`` run also reads the case's list of target peaks (``peaks.hex``). Each target has its frame, line and pixel, its level against the line's ``THRESHOLD`` (below, one below, at or above) and whether it must leave a record. The bench judges a target as the records around it arrive, and reports a missing or extra record by its target (for example "peak at THRESHOLD at frame 3 line 5 pixel 0 left no record") before the record stream fails to match. The generator refuses a case in which a target below ``THRESHOLD`` gives a record, or one at ``THRESHOLD`` gives a record in release 1.0 too. The parts below follow the release 1.0 config case. The whole run simulates 0.93 ms, which takes under a second on the RTL.
+The frame repeats seven lines in turn, with the reset filter settings, ``THRESHOLD`` 2000, 12 idle cycles between lines and the frame end as a packet word before pixel 1000 of the last line. Six of the lines hold random pixels with a common pixel 0. The seventh has no fringe contrast (every sample 128), so the line after it takes every fringe order from its left neighbour, and from line 6 on the records of a line depend only on its place in the cycle. Seven lines do not fit the rotation of two macros in ``psi_quality`` or four in ``psi_filter``, so a macro in a wrong role holds a different line and changes the records.
+
+``model/gen_long_frame.py`` writes the case ``tests/cases/long_frame``: the seven lines (``lines.hex``), the shape of the frame (``frame.hex``) and the model's records of a frame of 36 lines (``expect.hex``), which has the length of the long frame modulo seven. The bench gives each of the first 32 and the last four lines of the long frame the records of the short frame's line in the same place, and every other line those of the short frame's lines 25 to 31 at the same place in the cycle, with the line field set to the line's own number up to 4095. The generator refuses the case unless the model's records of a frame of 106 lines are exactly those that this mapping gives, and with ``--full`` it compares the whole frame of 4,110 lines as well, which takes about a minute.
+
+The bench checks every record in order against that list, including the records of the passes after the frame end, and holds each to its latency bound. After the passes it reads ``LINE_COUNT`` (4110), ``DROPPED_PIXELS`` (0) and ``DROPPED_RECORDS`` (0). The first wrong record of each line fails the run, so the report reaches the later lines.
+
+=================  ============================================================================================
+RTL                result
+=================  ============================================================================================
+release 1.1        fails at the first record of line 4091, which carries line 4095, and from line 4092 on the
+                   records are wrong
+current            passes with all 64,541 records, least latency margin 1.51 core cycles
+=================  ============================================================================================
+
+Threshold peaks
+~~~~~~~~~~~~~~~
+
+With ``+threshold_peaks`` the ``config`` run also reads the case's list of target peaks (``peaks.hex``). Each target has its frame, line and pixel, its level against the line's ``THRESHOLD`` (below, one below, at or above) and whether it must leave a record. The bench judges a target as the records around it arrive, and reports a missing or extra record by its target (for example "peak at THRESHOLD at frame 3 line 5 pixel 0 left no record") before the record stream fails to match. The generator refuses a case in which a target below ``THRESHOLD`` gives a record. The parts below follow the rest of the config case. The whole run simulates 0.93 ms, which takes under a second on the RTL.
 
 ===============  ==================================================================  ======================================================
 part             stimulus                                                            checks beyond the model's records and replies
@@ -307,7 +360,7 @@ reset value      a chip reset, then with no write a frame of five lines whose li
                  pixel 700
 ===============  ==================================================================  ======================================================
 
-Each part fails on the release 1.0 RTL. The parts were also run one at a time, as cases of their own, on copies of the patched ``psi_peak`` with one fault each, which are not kept. Writes in the first 64 core cycles of a line are not tested, because their outcome is left open.
+Each part fails on the RTL of release 1.0, which took a peak only above ``THRESHOLD``. The parts were also run one at a time, as cases of their own, on copies of ``psi_peak`` with one fault each, which are not kept. Writes in the first 64 core cycles of a line are not tested, because their outcome is left open.
 
 ====================================  ======================================================================
 fault in ``psi_peak``                 parts that fail
