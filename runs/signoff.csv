@@ -21,28 +21,6 @@ psi_chip,setup_slack_ns,0.811994
 psi_chip,synth_cells,50
 psi_chip,timed_endpoints,141
 psi_chip,wire_length_um,48166
-psi_chip_eco1,bench_cycles,58014
-psi_chip_eco1,bench_idle_end_ns,359361
-psi_chip_eco1,bench_idle_start_ns,320700
-psi_chip_eco1,bench_latency_margin_cycles,2.62
-psi_chip_eco1,bench_load_end_ns,88591
-psi_chip_eco1,bench_load_start_ns,45241
-psi_chip_eco1,bench_pixels_per_kcycle,999
-psi_chip_eco1,bench_stress_dropped_pixels,0
-psi_chip_eco1,cell_area_um2,272.16
-psi_chip_eco1,core_area_um2,3.06877e+06
-psi_chip_eco1,die_area_um2,6.2001e+06
-psi_chip_eco1,excepted_endpoints,190
-psi_chip_eco1,exceptions,13
-psi_chip_eco1,hold_slack_ns,0.166182
-psi_chip_eco1,max_delays_ns,8.695
-psi_chip_eco1,multicycles,-1
-psi_chip_eco1,period_ns,8.695
-psi_chip_eco1,power_mw,41.1133
-psi_chip_eco1,setup_slack_ns,0.812076
-psi_chip_eco1,synth_cells,50
-psi_chip_eco1,timed_endpoints,141
-psi_chip_eco1,wire_length_um,48166
 psi_core,bench_cycles,58014
 psi_core,bench_idle_end_ns,359361
 psi_core,bench_idle_start_ns,320700
@@ -65,25 +43,3 @@ psi_core,setup_slack_ns,0.222599
 psi_core,synth_cells,48223
 psi_core,timed_endpoints,42196
 psi_core,wire_length_um,2.06034e+06
-psi_core_eco1,bench_cycles,58014
-psi_core_eco1,bench_idle_end_ns,359361
-psi_core_eco1,bench_idle_start_ns,320700
-psi_core_eco1,bench_latency_margin_cycles,2.62
-psi_core_eco1,bench_load_end_ns,88591
-psi_core_eco1,bench_load_start_ns,45241
-psi_core_eco1,bench_pixels_per_kcycle,999
-psi_core_eco1,bench_stress_dropped_pixels,0
-psi_core_eco1,cell_area_um2,751886
-psi_core_eco1,core_area_um2,2.8428e+06
-psi_core_eco1,die_area_um2,2.8428e+06
-psi_core_eco1,excepted_endpoints,2152
-psi_core_eco1,exceptions,14
-psi_core_eco1,hold_slack_ns,0.069404
-psi_core_eco1,max_delays_ns,8.695
-psi_core_eco1,multicycles,-1
-psi_core_eco1,period_ns,8.695
-psi_core_eco1,power_mw,34.9374
-psi_core_eco1,setup_slack_ns,0.231267
-psi_core_eco1,synth_cells,48721
-psi_core_eco1,timed_endpoints,42196
-psi_core_eco1,wire_length_um,2.06396e+06
