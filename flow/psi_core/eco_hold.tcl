@@ -55,12 +55,11 @@ puts "design repair: $design_upsized of its new buffers made 4-drive"
 # flow's constraints, put delay cells on paths that the routed extraction shows with hold to spare: in
 # run r11 two cells of 0.74 ns each sat behind u_tx.ready_sample on the path that missed setup by
 # 0.314 ns at sign-off, with at least 0.72 ns of hold slack through them at the fast corner. A delay
-# cell on a path below PSI_ECO_SETUP_MARGIN goes where the hold slack through it, the worst of both
-# corners, stays above PSI_ECO_HOLD_MARGIN after its own fastest delay and 0.1 ns more is taken off.
-# Its loads move to its input net, whose route is made again. One cell at a time, worst setup first,
-# so each decision sees the timing after the last.
+# cell on a path below PSI_ECO_SETUP_MARGIN becomes a plain buffer where the hold slack through it, the
+# worst of both corners, stays above PSI_ECO_HOLD_MARGIN after its own fastest delay and 0.1 ns more is
+# taken off; its nets are routed again. One cell at a time, worst setup first, so each decision sees
+# the timing after the last.
 set removed_cells 0
-set rerouted_nets {}
 set candidates {}
 foreach inst [get_cells -hierarchical *] {
   if { [string match sg13g2_dlygate* [get_property $inst ref_name]] } {
@@ -106,34 +105,14 @@ foreach candidate [lsort -real -index 1 $candidates] {
   if { $hold - $cost - 0.1 < $::env(PSI_ECO_HOLD_MARGIN) } {
     continue
   }
-  set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  [$inst findITerm A] disconnect
-  [$inst findITerm X] disconnect
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  foreach net [list $input $output] {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  odb::dbNet_destroy $output
-  odb::dbInst_destroy $inst
-  lappend rerouted_nets $input
-  puts [format "hold cell %s removed: setup %.3f ns, hold %.3f ns, its fastest delay %.3f ns" $name $setup $hold $cost]
+  # The cell becomes a buffer of the same pins rather than leaving the netlist: the flow's detailed-route
+  # step has asked the global router whether the design has routes, and a net destroyed after that
+  # leaves the router a dangling net, which crashed the session (signal 11) after this repair.
+  replace_cell [get_cells $name] sg13g2_buf_1
+  puts [format "hold cell %s made a buffer: setup %.3f ns, hold %.3f ns, its fastest delay %.3f ns" $name $setup $hold $cost]
   incr removed_cells
 }
-puts "hold cells removed for setup: $removed_cells"
+puts "hold cells made buffers for setup: $removed_cells"
 
 # setup of register paths near zero
 # A hold delay cell shared with a functional path can leave that path short of setup at the slow
