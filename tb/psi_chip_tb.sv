@@ -533,6 +533,11 @@ module psi_chip_tb;
       least_margin = margin;
   endfunction
 
+  // defect records that the directed phases collect
+  bit          phase_records_on = 1'b0;
+  logic [47:0] phase_records [$];
+  real         phase_record_times [$];
+
   function automatic void check_defect(input logic [47:0] record, input real finished);
     logic [2:0] frame;
     int         line;
@@ -784,6 +789,7 @@ module psi_chip_tb;
     int  lost;
     real write_edge;
     int  cycles;
+    int  sent;
     reset_extent(bits, 1'b1, first_refused, last_refused, first_taken);
     bench_phase = 1'b1;
     for (int round = 0; round < RESET_ROUNDS + RESET_EDGE_ROUNDS; round++) begin
@@ -804,18 +810,19 @@ module psi_chip_tb;
       pix_valid = 1'b1;
       pix_packet = 1'b1;
       pix_data = {4'd1, 4'd0, 8'h01, bits};
-      for (int offset = 1, read = 0; offset <= offsets[reads - 1]; offset++) begin
+      sent = 0;
+      for (int offset = 1; offset <= offsets[reads - 1]; offset++) begin
         @(posedge pix_clk);
         if (offset == 1) begin
           control_sampled(pix_data, $realtime);
           write_edge = $realtime;
         end
         #(drive_delay);
-        pix_valid = (read < reads && offsets[read] == offset);
+        pix_valid = (sent < reads && offsets[sent] == offset);
         pix_packet = 1'b1;
-        pix_data = {4'd2, 4'(read), 8'h00, 16'h0000};
+        pix_data = {4'd2, 4'(sent), 8'h00, 16'h0000};
         if (pix_valid)
-          read++;
+          sent++;
       end
       @(posedge pix_clk);
       #(drive_delay);
@@ -1792,9 +1799,6 @@ module psi_chip_tb;
   // directed phases
   localparam int LINE_PIXELS = 1024;
 
-  bit          phase_records_on = 1'b0;
-  logic [47:0] phase_records [$];
-  real         phase_record_times [$];
   real         core_rise = 0.0;
 
   always @(posedge core_clk)
@@ -2046,8 +2050,8 @@ module psi_chip_tb;
   // synchroniser releases, so beats sampled up to 3 T + 19 Tc are ignored and those sampled later than
   // 3 T + 20 Tc are received. A packet word sampled less than 2 Tc after the write may leave the fifo in the
   // write's own core cycle and is then still served, where a pixel is not.
-  function automatic void reset_extent(input logic [15:0] bits, input bit packet,
-                                       output real first_refused, output real last_refused, output real first_taken);
+  task automatic reset_extent(input logic [15:0] bits, input bit packet,
+                              output real first_refused, output real last_refused, output real first_taken);
     first_refused = 0.0;
     last_refused = -1.0;
     first_taken = 0.0;
@@ -2061,7 +2065,7 @@ module psi_chip_tb;
       last_refused = 3.0 * pix_period + 19.0 * core_period;
       first_taken = 3.0 * pix_period + 20.0 * core_period + 0.01;
     end
-  endfunction
+  endtask
 
   // the core cycle in which a beat sampled at the given pix_clk edge is served, counted from the last core edge:
   // the one that starts T + 2 Tc to T + 3 Tc after the edge
