@@ -129,8 +129,6 @@ Hand-off views
 
 ``make handoff`` collects the views and reports of both levels into ``build/handoff`` from the databases that the whole sign-off runs of ``psi_core`` and ``psi_chip`` read. The run is named by ``HANDOFF_RUN``, and every input is taken from a make variable, so a flow variant or another sign-off folder can be handed off without a change to the scripts. Before anything is written, the final databases of both levels, the chip's GDS and the partition's views are compared with the checksums that each sign-off report recorded for its inputs. A file that sign-off did not read, or that has changed since, stops the hand-off, as does any missing input.
 
-Release 1.1 is handed off by ``make handoff-eco1`` into ``build/handoff_eco1``, with the views of the partition's ECO (``build/psi_core/views_eco1``), its final database, the chip's GDS merged again around it and the sign-off folders of ``psi_core_eco1`` and ``psi_chip_eco1``. The chip's database, netlist and parasitics are release 1.0's. The partition's ports, pins, outline, clock tree and placement are release 1.0's as well, so release 1.1's abstract equals release 1.0's and only the timing models and the GDS differ.
-
 The chip's GDS is ``6_final.gds`` of the chip's flow, which carries the seal ring and the fill and is the file that the chip's sign-off configuration names. The parasitics are those that sign-off extracted for each corner. The constraints are the mode files that each level's sign-off configuration lists, joined in its order. Each set first sets ``::clock_tree_built``, so that the clocks are propagated, as they must be on the routed database.
 
 =========  ====================  ===========  ===========

@@ -203,7 +203,7 @@ transmitter reset   ``CONTROL.reset_tx``              record queue, reply buffer
 
 ``rst_n`` is asserted asynchronously and released in each clock domain by its own synchroniser, two cycles of that domain's clock after ``rst_n`` rises. The 50 ns minimum covers five cycles of the slowest clock that it clears, ``pix_clk``. A soft reset is a pulse of 16 core cycles timed by a counter in ``psi_cfg``, which is not reset by it. The pipeline and transmitter resets act synchronously in the core clock. The receiver reset reaches the ``pix_clk`` side of the FIFO through that domain's reset synchroniser, which releases that side two ``pix_clk`` cycles after the 16 core cycles end. Soft resets may overlap and are held off in test mode.
 
-At the pins a soft reset is counted from the ``pix_clk`` edge that samples its ``CONTROL`` write. The pipeline and transmitter resets act on every beat served in the 16 core cycles after the write, which at 100 MHz is every beat sampled from the next edge up to 130 ns later and none sampled 150 ns or more later. The receiver reset ignores every beat sampled from the second edge up to the second edge after one ``pix_clk`` period plus 19 core cycles (190 ns at 100 MHz), and serves every beat from the third edge after one period plus 20 core cycles (210 ns). A packet word sampled at the edge right after the write may still be served. A packet sent after a soft reset has ended in this sense is served.
+At the pins a soft reset is counted from the ``pix_clk`` edge that samples its ``CONTROL`` write. The pipeline and transmitter resets act on every beat served in the 16 core cycles after the write, which at 100 MHz is every beat sampled from the next edge up to 130 ns later and none sampled 150 ns or more later. The receiver reset ignores every beat sampled from the second edge up to the second edge after one ``pix_clk`` period plus 19 core cycles (190 ns at 100 MHz), and serves every beat from the third edge after one period plus 20 core cycles (210 ns). A beat sampled between the two (200 ns at 100 MHz) is ignored or served depending on where the core clock's edges fall. A packet word sampled at the edge right after the write may still be served. A packet sent after a soft reset has ended in this sense is served.
 
 While the logic behind a port is in reset, the port accepts no transfer. During a receiver reset pixel beats and packet words are ignored. During a pipeline or transmitter reset every pixel beat is discarded and counted in ``DROPPED_PIXELS``. During a transmitter reset ``res_valid`` is 0, records that arrive at the record queue are discarded and counted in ``DROPPED_RECORDS``, records already queued or on the port when it starts are lost without a count, and reads are answered with no reply. A receiver or transmitter reset that cuts a line ends its frame without the remaining passes. It also starts a pipeline reset of the same 16 core cycles, so records of the cut pass, and of the pass before it, that have not reached the record queue are lost. The soft resets do not stop a memory test that runs. Registers keep their values through every soft reset. Every reset leaves the receiver unaligned.
 

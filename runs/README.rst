@@ -26,6 +26,7 @@ r13    5            GDS, partition slack    -0.134     -0.17      +0.069     0  
 r14    5            GDS, release            +0.223     0.00       +0.069     0         0      see r14
 r15    5            GDS, release, hand-off  +0.223     0.00       +0.069     0         0      see r15
 r16    5            ECO, release, hand-off  +0.231     0.00       +0.069     0         0      see r16
+r17    5            GDS, sign-off stopped   +0.174     0.00       +0.067     0         0      see r17
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
