@@ -155,7 +155,7 @@ fast        ``mbist_fault``   44,826, none left    62,933          pass
 
 No SRAM timing violation was reported in any run. Each run took 40 to 47 minutes on one thread, four runs side by side. Run r14 (commit f03054d) gave the same figures. Run r11 (commit 0105ff5's bench on the netlists of commit 07cd322) gave the same cycle counts with 44,827 instances annotated. The check was seen to fail on bad inputs, each a ``mbist`` run at the slow corner on r11's netlists: with the hold limits of the data inputs at three times the SDF's (``PSI_MBIST_TIMED_SRAM_LIMITS``), the monitor reported ``DIN`` of ``u_uw`` changing 1.17 ns after a clock edge and the run failed after 20 violations; with ``core_clk`` at 3.5 ns (``PSI_MBIST_TIMED_PERIOD_NS``) the monitor reported ``MEN`` setup violations and the bench failed. The bench and run r10's netlist compiled without SDF, where the inputs change at the clock edge, also ended with 20 violations at the first memory accesses. Before the bench's unknown check took each signal apart, every timed run failed at the first result clock edge, because Icarus 13 finds a concatenation of known wires unknown.
 
-In run r17 the ``mbist`` run carries five more phases, each a memory test started by a ``CONTROL`` write with a frame end (Functional testbench), and takes 170,906 core cycles against 62,223. At the gate level it simulated about 4 us a minute with four runs side by side, so it would pass the check's limit of 4 hours a run: the timed memory test needs those phases kept out of its runs, or a longer limit. In r17 the ``mbist_fault`` runs passed at both corners (4,739 s slow, 4,674 s fast, 46,535 instances annotated, none left, no SRAM timing violation); the ``mbist`` runs had reached 550 us of about 1,490 us when the session that ran them ended, so r17 has no verdict of this test.
+In run r17 the ``mbist`` run carries five more phases, each a memory test started by a ``CONTROL`` write with a frame end (Functional testbench), and takes 170,906 core cycles against 62,223. At the gate level it simulated about 4 us a minute with four runs side by side, so it would pass the check's limit of 4 hours a run: the timed memory test needs those phases kept out of its runs, or a longer limit. In r17 the ``mbist_fault`` runs passed at both corners (4,739 s slow, 4,674 s fast, 46,535 instances annotated, none left, no SRAM timing violation); the ``mbist`` runs had reached 950 us of about 1,490 us when the session that ran them ended, so r17 has no verdict of this test.
 
 Functional testbench
 --------------------

@@ -8,10 +8,10 @@ How it ran
 
 * 12:48: ``make chip NUM_CORES=8`` in a fresh clone of commit df741f1 with an empty build folder. It crashed in the partition's detailed-route step (see The crash in the routing ECO). The bench figures in that commit's message were taken with the bench of commit f236076, then uncommitted; df741f1's own bench was not run.
 * 13:49: the clone brought to commit 9e84009 (the routing ECO's fix), ``make chip NUM_CORES=8`` again; the changed flow input made the partition build again from synthesis. Status 0 after 66 minutes, beside the debugging runs of the crash.
-* 14:55: ``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` in the same clone, at commit 9e84009. The partition's recorded run failed ``electrical`` (below) and passed every other item that had ended; its DRC with the kit's extra rules had not ended when the session did, so the chip's run, which follows it, did not start.
+* 14:55: ``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` in the same clone, at commit 9e84009. The partition's recorded run ended at 18:08 with ``SIGNOFF FAIL``: ``electrical`` failed (below) and the 28 other items passed, its DRC with the kit's extra rules after 9,092 s. The chip's recorded run then started and had not ended when the session did.
 * The timed memory test beside it stopped at the Icarus compile at both corners: the bench's new directed phases used three constructs that Verilator takes and Icarus 13 does not. Commit edfdb7b rewrote them with the same function; the bench's twelve runs pass as before in Verilator. The clone was brought to edfdb7b (only ``tb/psi_chip_tb.sv`` changed, before the chip's sign-off run read it) and ``make mbist-timed`` started again at 16:00 on the flow's parasitics, as ``make signoff`` runs it. Its ``mbist_fault`` runs passed at both corners; its ``mbist`` runs had not ended when the session did (Project checks, r17).
 * 17:01: the project checks that read only the final databases, netlists and parasitics (reset-x, scan-shift, sram-check, utilization, flat-timing, idle-power and clock-gates) were also run by hand in the clone while the partition's DRC ran, each with status 0; ``make signoff`` runs them again after the chip's sign-off.
-* Not run in this session: ``make release`` and ``make handoff`` of release 1.2 (the session's time ran out behind the partition's DRC with the kit's extra rules); the chip's sign-off, which follows the partition's; current-density, which reads both sign-off runs' IR files.
+* Not run in this session: ``make release`` and ``make handoff`` of release 1.2 (the session's time ran out behind the partition's DRC with the kit's extra rules); the chip's recorded sign-off to its end; current-density, which reads both sign-off runs' IR files.
 
 The defects and their tests
 ---------------------------
@@ -73,12 +73,20 @@ Sign-off of the partition, r17
         (the same pin in shift and mbist)
   PASS  slack (60 of 60), corners, coverage, grid, constrained, exceptions, clocks, sdc, macros, routing,
         power, gatesim (24 of 24), mutants, ir, rtl, lvs (11 of 11)
-  drc   main deck and five of the six parts of the kit's extra rules without a marker; the sixth running
-        142 minutes after it started, when the session ended
+  PASS  drc          3 of 3 items passed, 9092 s  (no marker; the kit's memories as black boxes, density
+        not checked)
+  PASS  goals
+  SIGNOFF FAIL psi_core (not signed off): 28 passed; failed: electrical; not applicable: frozen,
+        rebuilt, levels, faults, record (22 figures written to runs/signoff.csv, not compared)
 
 A second run with its own folder, ``signoff run signoff/psi_core.toml --only lock,size,parasitics,slack,electrical,clocks,corners -j 4``, gave the figures ``synth_cells=49248 setup_slack_ns=0.17411 hold_slack_ns=0.06726`` and the same ``electrical`` failure.
 
 The pin ``A_DOUT[30]`` of ``u_hl1`` drives a single load, its capture flip-flop ``u_filter.hl1_q[30]``, which the detailed placer legalized at (1420.3, 219.2) um, about 200 um from the pin at (1494.9, 21.9) um; the capture flip-flops of bits 28, 29 and 31 sit as far. The routing ECO's ``repair_design`` did not buffer the net. The mend, not made in this run, is either to keep capture flip-flops within reach of their pins or to buffer a macro output net whose extracted capacitance is within the ECO's margin of the limit.
+
+Sign-off of the chip, r17
+-------------------------
+
+``make signoff`` did not reach the chip's recorded run. A separate run, not recorded, started at 17:35 in the clone on r17's chip database and the partition's views, ``signoff run signoff/psi_chip.toml -j 8 --out build/signoff/psi_chip_early``. Every item that ended passed: lock, design, size, structure, equiv, crossings, rtl, placement, parasitics, electrical (28 of 28), slack (36 of 36), corners, clocks, constrained, exceptions, sdc, power, antenna, grid, routing, coverage, ir, gatesim, lvs (22 of 22) and mutants; ``rebuilt`` and ``frozen`` do not apply. Its DRC was still running when the session ended, so the run gave no verdict.
 
 Project checks, r17
 -------------------
@@ -99,7 +107,7 @@ clock-gates            20 gates, no shared buffer, root gates at most 3 levels d
 result routes          911.98 um, spread 4.2 um and 2.68 ps (in ``make chip``)
 long-frame             pass, 64,541 records, least latency margin 1.51 core cycles (CI at edfdb7b)
 current-density        not run (it reads the IR files of both whole sign-off runs)
-mbist-timed            stopped at the Icarus compile in ``make signoff``; rerun after edfdb7b: ``mbist_fault`` passed at both corners (4,739 s slow, 4,674 s fast, 46,535 instances annotated, none left), ``mbist`` at 550 of about 1,490 us when the session ended, no verdict
+mbist-timed            stopped at the Icarus compile in ``make signoff``; rerun after edfdb7b: ``mbist_fault`` passed at both corners (4,739 s slow, 4,674 s fast, 46,535 instances annotated, none left), ``mbist`` at 950 of about 1,490 us when the session ended, no verdict
 =====================  =================================================================================
 
 The flat setup slack of +0.009 ns at the slow corner is the least that the design has had since r08; its path was not read in this run.
@@ -107,7 +115,7 @@ The flat setup slack of +0.009 ns at the slow corner is the least that the desig
 Not run, or open
 ----------------
 
-* The partition's sign-off cannot pass until the capacitance of ``u_hl1`` ``A_DOUT[30]`` is mended; the chip's sign-off, ``make release`` and ``make handoff`` did not run.
+* The partition's sign-off cannot pass until the capacitance of ``u_hl1`` ``A_DOUT[30]`` is mended; the chip's recorded sign-off did not end, and ``make release`` and ``make handoff`` did not run.
 * The timed memory test: no verdict in r17 (above). Its ``mbist`` run, 170,906 core cycles with the five new phases, runs at the gate level for longer than the check's limit of 4 hours; those phases need to leave the runs that the timed test takes, or the limit to grow.
 * At ``FILTER_TAPS`` = 9, the records of the passes after a last line longer than its period can leave up to about a core cycle past the bound (trial above).
 * Four mutants survive in the bench's mutant run, as in r15 and r16: ``u_rx.u_fifo.pointer[0].u_wr_to_rd.clk`` inverted at the result clock multiplexer's test input, ``u_rst_core.test_rst_n`` stuck at 1 in the test-mode reset multiplexer, ``u_filter.read_delay2`` stuck at 1, and ``rx_active & (rx_count != 0)`` stuck at 0 in ``u_cfg.rx_next``, the receiver reset's part of the union of the soft resets, which by reasoning, not proven, changes no pixel, since the receiver reset also holds the FIFO's pixel side. No better test was written for them.

@@ -29,17 +29,17 @@ psi_core,bench_load_end_ns,88591
 psi_core,bench_load_start_ns,45241
 psi_core,bench_pixels_per_kcycle,999
 psi_core,bench_stress_dropped_pixels,0
-psi_core,cell_area_um2,751011
+psi_core,cell_area_um2,774221
 psi_core,core_area_um2,2.8428e+06
 psi_core,die_area_um2,2.8428e+06
-psi_core,excepted_endpoints,2152
+psi_core,excepted_endpoints,2172
 psi_core,exceptions,14
-psi_core,hold_slack_ns,0.069329
+psi_core,hold_slack_ns,0.06726
 psi_core,max_delays_ns,8.695
 psi_core,multicycles,-1
 psi_core,period_ns,8.695
-psi_core,power_mw,34.9199
-psi_core,setup_slack_ns,0.222599
-psi_core,synth_cells,48223
-psi_core,timed_endpoints,42196
-psi_core,wire_length_um,2.06034e+06
+psi_core,power_mw,37.3551
+psi_core,setup_slack_ns,0.174111
+psi_core,synth_cells,49248
+psi_core,timed_endpoints,42944
+psi_core,wire_length_um,2.08925e+06

@@ -4,7 +4,7 @@ Cobh-PSI is the phase-shift interferometric defect detector of an EUV mask-blank
 
 ![psi_chip, run r17: the 64 pads and the seal ring around the partition, whose seven SRAMs line its north, south and east edges](doc/images/psi_chip.png)
 
-The current design is release 1.2, run r17, built from the RTL and bench in `rtl/` and `tb/` with the partition's outline fixed at 52% utilization (1686.24 by 1685.88 um, die 2,490 um square). Release 1.2 is not signed off. In run r17 the partition's sign-off failed one item: `electrical` finds the read-data pin `A_DOUT[30]` of `u_hl1` loaded with 65.15 fF at the slow corner, where the macro allows 64 fF, because its capture flip-flop was legalized about 200 um from the pin. Every other item of the partition that ran passed, setup by +0.174 ns and hold by +0.067 ns. The partition's DRC with the kit's extra rules, the chip's sign-off, the timed memory test, `make release` and `make handoff` did not finish in the session that built r17. Release 1.0 (run r15) remains the last design signed off in full; its figures are in runs/r15_release.rst.
+The current design is release 1.2, run r17, built from the RTL and bench in `rtl/` and `tb/` with the partition's outline fixed at 52% utilization (1686.24 by 1685.88 um, die 2,490 um square). Release 1.2 is not signed off. In run r17 the partition's sign-off failed one item: `electrical` finds the read-data pin `A_DOUT[30]` of `u_hl1` loaded with 65.15 fF at the slow corner, where the macro allows 64 fF, because its capture flip-flop was legalized about 200 um from the pin. Every other item of the partition that ran passed, setup by +0.174 ns and hold by +0.067 ns. In a separate, unrecorded run the chip passed every sign-off item that ended, all but its DRC. The chip's DRC and recorded run, the timed memory test's `mbist` runs, `make release` and `make handoff` did not finish in the session that built r17. Release 1.0 (run r15) remains the last design signed off in full; its figures are in runs/r15_release.rst.
 
 ## Releases
 
@@ -28,7 +28,7 @@ Release 1.1 was an ECO on release 1.0's routed database: 68 cells placed beside 
 
 ## Targets of release 1.2
 
-Figures are from run r17 (runs/r17_release_1_2.rst): partition figures are those of `signoff`'s items on r17's final partition database, flat timing is `make flat-timing` over the routed netlists and parasitics of both levels, the other checks are the project's own on the same databases, and the bench figures are `signoff`'s bench item. The chip's own sign-off did not run in r17. r15's figure (release 1.0, signed off) is given beside each.
+Figures are from run r17 (runs/r17_release_1_2.rst): partition figures are those of `signoff`'s items on r17's final partition database, flat timing is `make flat-timing` over the routed netlists and parasitics of both levels, the other checks are the project's own on the same databases, and the bench figures are `signoff`'s bench item. The chip's recorded sign-off did not run in r17; a separate run passed every item but its DRC, which did not end. r15's figure (release 1.0, signed off) is given beside each.
 
 | target | requirement | measured in r17 | r15 |
 |---|---|---|---|
@@ -53,10 +53,10 @@ Figures are from run r17 (runs/r17_release_1_2.rst): partition figures are those
 Release 1.2 is run r17 (runs/r17_release_1_2.rst). What ran and what did not:
 
 * `make chip NUM_CORES=8` from a fresh clone with an empty build folder, at commit 9e84009 (after a first build of df741f1 crashed in the routing ECO, fixed by that commit): status 0 after 66 minutes.
-* `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in the same clone from 14:55. The partition's recorded run: it cannot pass, since `electrical` failed (above). Every other item that had ended passed: lock, design, size, bench, structure, equiv, crossings, placement, antenna, parasitics, slack, corners, coverage, grid, constrained, exceptions, clocks, sdc, macros, routing, power, gatesim, mutants, ir, rtl and lvs. Its DRC had found no marker in the main deck and in five of the six parts of the kit's extra rules; the sixth, on one thread, was still running after 142 minutes when the session ended, so the run wrote no report and no row of `runs/signoff.csv`.
-* The chip's sign-off: not started, since it follows the partition's run.
+* `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in the same clone from 14:55. The partition's recorded run failed `electrical` (above). Every other item passed: lock, design, size, bench, structure, equiv, crossings, placement, antenna, parasitics, slack, corners, coverage, grid, constrained, exceptions, clocks, sdc, macros, routing, power, gatesim, mutants, ir, rtl and lvs. Its DRC passed after 9,092 s (no marker; the kit's memories as black boxes, density not checked), `goals` passed, and the run ended `SIGNOFF FAIL psi_core (not signed off): 28 passed; failed: electrical`. It wrote its 22 figures to `runs/signoff.csv` (`record` not applicable to a failed run's comparison).
+* The chip's sign-off: `make signoff` started its recorded run at 18:08, after the partition's, and it had not ended when the session did. A separate run with its own folder, not recorded (`signoff run signoff/psi_chip.toml -j 8 --out build/signoff/psi_chip_early`, from 17:35 on r17's chip database and the partition's views), passed every item that had ended: lock, design, size, structure, equiv, crossings, rtl, placement, parasitics, electrical (28 of 28), slack (36 of 36), corners, clocks, constrained, exceptions, sdc, power, antenna, grid, routing, coverage, ir, gatesim, lvs (22 of 22) and mutants. Its DRC was still running when the session ended.
 * The project checks on r17's databases, netlists and parasitics, run by hand while the partition's DRC ran: reset-x, scan-shift, sram-check, utilization, flat-timing, idle-power and clock-gates passed; the chip's result-route check passed in `make chip`; long-frame passed in CI. current-density, which reads the IR files of both whole sign-off runs, did not run.
-* The timed memory test stopped at the Icarus compile (the bench's new phases used constructs that Icarus 13 lacks); commit edfdb7b fixed the bench and `make mbist-timed` started again at 16:00. Its `mbist_fault` runs passed at both corners (4,739 s slow, 4,674 s fast, 46,535 instances annotated, none left, no SRAM timing violation reported); the two `mbist` runs had reached 550 us of about 1,490 us, with no failure, when the session ended, so the check gave no verdict. Its `mbist` run now carries the five memory-test phases with a frame end (171k core cycles against 62k), which at the gate level runs for hours: it would pass the check's time limit of 4 hours per run, so the timed memory test needs those phases kept out of its runs or a longer limit.
+* The timed memory test stopped at the Icarus compile (the bench's new phases used constructs that Icarus 13 lacks); commit edfdb7b fixed the bench and `make mbist-timed` started again at 16:00. Its `mbist_fault` runs passed at both corners (4,739 s slow, 4,674 s fast, 46,535 instances annotated, none left, no SRAM timing violation reported); the two `mbist` runs had reached 950 us of about 1,490 us, with no failure, when the session ended, so the check gave no verdict. Its `mbist` run now carries the five memory-test phases with a frame end (171k core cycles against 62k), which at the gate level runs for hours: it would pass the check's time limit of 4 hours per run, so the timed memory test needs those phases kept out of its runs or a longer limit.
 * Not run: `make release` and `make handoff` of release 1.2.
 * Open: the capacitance of `u_hl1` `A_DOUT[30]`; the records of the passes after a last line longer than its period at `FILTER_TAPS` = 9, up to 1.0 core cycle past the bound in a trial outside the bench; the four mutants that survive in the bench's mutant run (two in the test-mode clock and reset multiplexers, `u_filter.read_delay2` stuck at 1, and the receiver reset's count dropped from the union of the soft resets, which by reasoning, not proven, changes no pixel, since the receiver reset holds the pixel side of the FIFO itself), for which no better test was written.
 
