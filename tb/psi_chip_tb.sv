@@ -1808,7 +1808,7 @@ module psi_chip_tb;
   function automatic real directed_phase_time();
     case (test_name)
       "resets": return 900000.0;
-      "mbist": return 1200000.0;
+      "frames": return 1200000.0;
       "stress": return 200000.0;
       "slow": return 200000.0;
       default: return 0.0;
@@ -2281,6 +2281,9 @@ module psi_chip_tb;
     if (test_name == "mbist") begin
       mbist_timing_phase(16'h0004, 0);
       mbist_timing_phase(16'h0077, 16);
+    end
+    // in the frames run rather than in mbist, which the timed memory test runs at the gate level
+    if (test_name == "frames") begin
       mbist_frame_end_phase(16'h0006);
       mbist_frame_end_phase(16'h0046);
       mbist_frame_end_phase(16'h0026);

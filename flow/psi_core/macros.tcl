@@ -46,7 +46,13 @@ foreach name {u_hl1 u_hl2 u_hl3} {
 }
 
 # south row, west to east, pins facing north; u_hl0 sits next to the column
+# The channel between u_hl0 and the column is where u_hl1's lower pins face. At 40 um both halos
+# filled it, so no row stood beside those pins: in run r17 the capture flip-flops of u_hl1's read
+# data (A_DOUT[16] to [31]) were legalized above u_hl0, up to 300 um from their pins, and A_DOUT[30]
+# drove 65.15 fF at the slow corner against the macro's limit of 64 fF. A channel of 100 um leaves
+# 60 um of rows there.
+set channel [ord::microns_to_dbu 100]
 set pm1 [find_macro u_pm1]
 set hl0 [find_macro u_hl0]
 place_memory $pm1 [$core xMin] [$core yMin] MX
-place_memory $hl0 [expr { $column_x - $spacing - [[$hl0 getMaster] getWidth] }] [$core yMin] MX
+place_memory $hl0 [expr { $column_x - $channel - [[$hl0 getMaster] getWidth] }] [$core yMin] MX
