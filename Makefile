@@ -178,8 +178,11 @@ images:
 	klayout -zz -r flow/psi_chip/chip_image.py -rd input=$(PSI_CORE_RESULTS)/6_final.gds -rd image=doc/images/psi_core_routed.png
 	klayout -zz -r flow/psi_chip/chip_image.py -rd input=$(PSI_CHIP_RESULTS)/6_final.gds -rd image=doc/images/psi_chip.png
 
-# every level through sign-off, then the project's own checks; each runs whatever failed before it
-PROJECT_CHECKS = reset-x scan-shift sram-check utilization flat-timing idle-power clock-gates current-density
+# every level through sign-off, and the project's own checks; each runs whatever failed before it
+# Only current-density reads sign-off's results, so the others run beside the sign-off runs.
+PROJECT_CHECKS = reset-x scan-shift sram-check utilization flat-timing idle-power clock-gates
+PROJECT_CHECKS_AFTER = current-density
+PROJECT_CHECKS_LOG = build/project_checks.log
 
 # each whole run adds its row to runs/signoff.csv; the chip's run reads the partition's report, so they run in turn
 SIGNOFF_RECORD ?= --record
@@ -192,9 +195,14 @@ signoff: chip
 	status=0; \
 	mkdir -p $(dir $(MBIST_TIMED_LOG)); \
 	( PSI_MBIST_TIMED_PARASITICS=flow $(MAKE) mbist-timed > $(MBIST_TIMED_LOG) 2>&1 ) & timed=$$!; \
+	( checks=0; for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) $$check || { echo "project check $$check failed"; checks=1; }; \
+	  done; exit $$checks ) > $(PROJECT_CHECKS_LOG) 2>&1 & beside=$$!; \
 	signoff run signoff/psi_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	signoff run signoff/psi_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
-	for check in $(PROJECT_CHECKS); do \
+	wait $$beside || status=1; \
+	cat $(PROJECT_CHECKS_LOG); \
+	for check in $(PROJECT_CHECKS_AFTER); do \
 	  $(MAKE) $$check || { echo "project check $$check failed"; status=1; }; \
 	done; \
 	wait $$timed || { echo "project check mbist-timed failed"; status=1; }; \
