@@ -65,16 +65,66 @@ foreach inst [get_cells -hierarchical *] {
   if { [string match sg13g2_dlygate* [get_property $inst ref_name]] } {
     set setup [get_property [get_pins [get_full_name $inst]/X] slack_max]
     if { $setup != "INF" && $setup < $::env(PSI_ECO_SETUP_MARGIN) } {
-      lappend candidates [list [get_full_name $inst] $setup]
+      lappend candidates [list [get_full_name $inst] $setup 0]
     }
   }
 }
+
+# delay cells between a divider and the buffer that carries its generated clock
+# Such a cell delays every launch of the divided clock's registers, and its own setup slack does not
+# show it, since the cell is on the clock path. In run r18 the clock tree stage's hold repair put
+# hold9930 (0.62 ns) on u_tx.divider's output, and sign-off found the path from u_tx.ready_sample to
+# the serialiser 0.172 ns short at the slow corner. The chain is walked back from each generated
+# clock's source pin through buffers to its register, and each delay cell on it is taken first.
+foreach clock [all_clocks] {
+  if { ![get_property $clock is_generated] } {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    if { [get_property $source is_port] } {
+      continue
+    }
+    set inst [[lindex [sta::sta_to_db_pin $source] 0] getInst]
+    while { 1 } {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+          lappend inputs $iterm
+        }
+      }
+      if { [llength $inputs] != 1 } {
+        break
+      }
+      set driver NULL
+      foreach iterm [[[lindex $inputs 0] getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver == "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match sg13g2_dlygate* $master] } {
+        puts "delay cell [$inst getName] on the source path of clock [get_name $clock]"
+        lappend candidates [list [$inst getName] -1000.0 1]
+      } elseif { ![string match sg13g2_buf_* $master] } {
+        break
+      }
+    }
+  }
+}
+
 foreach candidate [lsort -real -index 1 $candidates] {
-  set name [lindex $candidate 0]
+  lassign $candidate name ranking clock_source
   set output_pin [get_pins $name/X]
   set input_pin [get_pins $name/A]
   set setup [get_property $output_pin slack_max]
-  if { $setup == "INF" || $setup >= $::env(PSI_ECO_SETUP_MARGIN) } {
+  if { [get_property [get_cells $name] ref_name] == "sg13g2_buf_1" } {
+    continue
+  }
+  if { !$clock_source && ($setup == "INF" || $setup >= $::env(PSI_ECO_SETUP_MARGIN)) } {
     continue
   }
   # hold through the cell, over paths captured by a clock that is not generated: this two-corner
@@ -94,7 +144,7 @@ foreach candidate [lsort -real -index 1 $candidates] {
       set hold $slack
     }
   }
-  if { $hold == "INF" } {
+  if { $hold == "INF" && !$clock_source } {
     continue
   }
   set cost 0
@@ -102,14 +152,18 @@ foreach candidate [lsort -real -index 1 $candidates] {
     set delay [expr { [get_property $output_pin arrival_min_$edge] - [get_property $input_pin arrival_min_$edge] }]
     set cost [expr { max($cost, $delay) }]
   }
-  if { $hold - $cost - 0.1 < $::env(PSI_ECO_HOLD_MARGIN) } {
+  # On a clock's source path the cell costs every launch of that clock, so it goes without the extra
+  # 0.1 ns as long as its data paths keep the hold margin. The buffer's own delay is not counted.
+  set allowance [expr { $clock_source ? 0.0 : 0.1 }]
+  if { $hold != "INF" && $hold - $cost - $allowance < $::env(PSI_ECO_HOLD_MARGIN) } {
+    puts [format "delay cell %s kept: hold %.3f ns through it, its fastest delay %.3f ns" $name $hold $cost]
     continue
   }
   # The cell becomes a buffer of the same pins rather than leaving the netlist: the flow's detailed-route
   # step has asked the global router whether the design has routes, and a net destroyed after that
   # leaves the router a dangling net, which crashed the session (signal 11) after this repair.
   replace_cell [get_cells $name] sg13g2_buf_1
-  puts [format "hold cell %s made a buffer: setup %.3f ns, hold %.3f ns, its fastest delay %.3f ns" $name $setup $hold $cost]
+  puts "hold cell $name made a buffer: setup $setup ns, hold $hold ns, its fastest delay [format %.3f $cost] ns"
   incr removed_cells
 }
 puts "hold cells made buffers for setup: $removed_cells"
