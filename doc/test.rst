@@ -142,20 +142,20 @@ Timed memory test
 * Icarus 13 ignores ``$setuphold`` and the SDF's timing checks. The SRAM macros' setup and hold are therefore checked by the bench's own monitor in each macro model (``tb/psi_sram_checks.sv``), with the largest setup and hold of each input group of each macro type in that corner's SDF (``flow/sdf/sram_limits.py``). A change of an input inside the window of a clock edge at which the check's condition holds is a violation. The standard cells' setup and hold are not evaluated in this run; static timing covers them at the same corners (``make flat-timing`` and sign-off).
 * The check fails when an instance with a module path is left without annotation, when the simulator reports an SDF error or warning, when a timing check or the SRAM monitor reports a violation, when a run does not finish in its time limit, or when the fault run does not report the faulty macros (``MBIST_FAIL`` 0x7F and ``MBIST_ADDR`` 347). It prints the annotated instance count and the core cycles of each run.
 
-Results of run r15 (``make signoff`` from a fresh clone of commit 8370ba6):
+Results of run r19 (``make signoff`` from a fresh clone of commit 6eba960):
 
 ==========  ================  ===================  ==============  ==============
 corner      run               annotated instances  core cycles     result
 ==========  ================  ===================  ==============  ==============
-slow        ``mbist``         44,826, none left    62,223          pass
-slow        ``mbist_fault``   44,826, none left    62,933          pass
-fast        ``mbist``         44,826, none left    62,223          pass
-fast        ``mbist_fault``   44,826, none left    62,933          pass
+slow        ``mbist``         45,687, none left    62,223          pass
+slow        ``mbist_fault``   45,687, none left    62,933          pass
+fast        ``mbist``         45,687, none left    62,223          pass
+fast        ``mbist_fault``   45,687, none left    62,933          pass
 ==========  ================  ===================  ==============  ==============
 
-No SRAM timing violation was reported in any run. Each run took 40 to 47 minutes on one thread, four runs side by side. Run r14 (commit f03054d) gave the same figures. Run r11 (commit 0105ff5's bench on the netlists of commit 07cd322) gave the same cycle counts with 44,827 instances annotated. The check was seen to fail on bad inputs, each a ``mbist`` run at the slow corner on r11's netlists: with the hold limits of the data inputs at three times the SDF's (``PSI_MBIST_TIMED_SRAM_LIMITS``), the monitor reported ``DIN`` of ``u_uw`` changing 1.17 ns after a clock edge and the run failed after 20 violations; with ``core_clk`` at 3.5 ns (``PSI_MBIST_TIMED_PERIOD_NS``) the monitor reported ``MEN`` setup violations and the bench failed. The bench and run r10's netlist compiled without SDF, where the inputs change at the clock edge, also ended with 20 violations at the first memory accesses. Before the bench's unknown check took each signal apart, every timed run failed at the first result clock edge, because Icarus 13 finds a concatenation of known wires unknown.
+No SRAM timing violation was reported in any run. Each run took 50 to 56 minutes on one thread, four runs side by side beside the sign-off runs. Run r15 (commit 8370ba6) gave the same cycle counts with 44,826 instances annotated, in 40 to 47 minutes a run. Run r14 (commit f03054d) gave r15's figures. Run r11 (commit 0105ff5's bench on the netlists of commit 07cd322) gave the same cycle counts with 44,827 instances annotated. The check was seen to fail on bad inputs, each a ``mbist`` run at the slow corner on r11's netlists: with the hold limits of the data inputs at three times the SDF's (``PSI_MBIST_TIMED_SRAM_LIMITS``), the monitor reported ``DIN`` of ``u_uw`` changing 1.17 ns after a clock edge and the run failed after 20 violations; with ``core_clk`` at 3.5 ns (``PSI_MBIST_TIMED_PERIOD_NS``) the monitor reported ``MEN`` setup violations and the bench failed. The bench and run r10's netlist compiled without SDF, where the inputs change at the clock edge, also ended with 20 violations at the first memory accesses. Before the bench's unknown check took each signal apart, every timed run failed at the first result clock edge, because Icarus 13 finds a concatenation of known wires unknown.
 
-In run r17 the ``mbist`` run carries five more phases, each a memory test started by a ``CONTROL`` write with a frame end (Functional testbench), and takes 170,906 core cycles against 62,223. At the gate level it simulated about 4 us a minute with four runs side by side, so it would pass the check's limit of 4 hours a run: the timed memory test needs those phases kept out of its runs, or a longer limit. In r17 the ``mbist_fault`` runs passed at both corners (4,739 s slow, 4,674 s fast, 46,535 instances annotated, none left, no SRAM timing violation); the ``mbist`` runs had reached 950 us of about 1,490 us when the session that ran them ended, so r17 has no verdict of this test.
+In run r17 the ``mbist`` run also carried the five memory-test starts with a frame end, 170,906 core cycles. At the gate level it simulated about 4 us a minute, which would have run past the check's limit of 4 hours a run, and the session ended before it did, so r17 has no verdict of this test. Those phases now run in ``frames`` (Functional testbench).
 
 Functional testbench
 --------------------
@@ -201,7 +201,9 @@ run               stimulus and checks
                   ways, two frames whose last line has a gap of 11 and of 8 cycles at pixel 500 with the frame
                   end as the next beat after its last pixel, so the first pass waits for the blanking, and a
                   line whose first pixel comes two core cycles after the last pass has released its last
-                  pixel, then a frame start and a frame of three lines
+                  pixel, then a frame start and a frame of three lines. Then ``CONTROL`` = 0x0006, 0x0046,
+                  0x0026, 0x0066 and 0x0007 after a frame of five lines: the memory test must run and pass,
+                  and no defect record may leave from the write to four line periods after the test
 ``dense``         peaks closer than the spacing, rising and falling chains, defects at both ends of lines, and
                   dirt where the quality scores choose the fringe order
 ``errors``        bad op codes, read-only and unmapped writes, a fifth outstanding read, packets inside lines
@@ -209,10 +211,7 @@ run               stimulus and checks
 ``backpressure``  the workload case with ``res_ready`` patterns, records lost only to a full queue and counted
                   in ``DROPPED_RECORDS``
 ``mbist``         the memory test, its refusal with pixels in flight, a start during the test, and
-                  ``STATUS.mbist_busy`` within 10,240 and 10,400 core cycles with and without soft resets.
-                  Then ``CONTROL`` = 0x0006, 0x0046, 0x0026, 0x0066 and 0x0007 after a frame of five lines:
-                  the test must run and pass, and no defect record may leave from the write to four line
-                  periods after the test
+                  ``STATUS.mbist_busy`` within 10,240 and 10,400 core cycles with and without soft resets
 ``mbist_fault``   bit 30 of words 347 and 421 of ``u_hl2`` stuck at 0, and in each of the other six macros a
                   coupled cell: a 0 written to bit 12 of word 101 clears that bit of word 100, which only a
                   read of what word 100 stores can find. ``MBIST_FAIL`` must read 0x7F, with bit 5 from the

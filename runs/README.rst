@@ -27,6 +27,8 @@ r14    5            GDS, release            +0.223     0.00       +0.069     0  
 r15    5            GDS, release, hand-off  +0.223     0.00       +0.069     0         0      see r15
 r16    5            ECO, release, hand-off  +0.231     0.00       +0.069     0         0      see r16
 r17    5            GDS, sign-off stopped   +0.174     0.00       +0.067     0         0      see r17
+r18    5            GDS, sign-off stopped   -0.172     -0.74      met        0                see r19
+r19    5            GDS, release, hand-off  +0.365     0.00       +0.039     0         0      see r19
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
@@ -45,3 +47,5 @@ Records:
 * r14_release.rst: the first clean ``make signoff`` of the routing ECO of trial e4 with both levels signed off, recorded and under the release bars, every project check passing, and the hand-off after a fix to the views' clock-slew indices.
 * r15_release.rst: release 1.0, ``make signoff``, ``make release`` and ``make handoff`` in one go from a fresh clone of commit 8370ba6, each passing, with r14's figures; the kit's density deck on the whole chip by hand.
 * r16_release_1_1.rst: release 1.1, ``THRESHOLD`` made inclusive by an ECO of 68 cells on release 1.0's routed partition, signed off at both levels against release 1.0's databases, with its project checks and hand-off.
+* r17_release_1_2.rst: release 1.2's first layout of the mended RTL, the bench test of each defect on release 1.1's RTL, the crash in the routing ECO, the partition failing one memory read-data pin's capacitance, and a trial of the pass timing at 9 taps.
+* r19_release_1_2.rst: release 1.2 signed off at both levels: a wider channel beside ``u_hl1``'s lower pins for its capture flip-flops (r17's capacitance miss), the result clock's source path cleared of a hold delay cell (r18's setup miss), the memory-test phases with a frame end moved to the ``frames`` run, and ``make signoff``, ``make release`` and ``make handoff`` from a fresh clone.
