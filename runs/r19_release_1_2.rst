@@ -10,7 +10,7 @@ How it ran
 * 20:15: ``make chip NUM_CORES=8`` in a fresh clone of commit 6eba960 with an empty build folder (r19). Status 0 after 55 minutes.
 * 21:10: ``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` in the same clone. The partition's recorded run ended ``SIGNOFF PASS`` at 23:02 and the chip's at 23:28, the project checks and the timed memory test beside them passed, and current-density passed after them. Status 0 after 138 minutes.
 * 23:02 and 23:28: the release bars, ``make release``'s two commands, each level after its own record, in the same clone: both ``SIGNOFF PASS``.
-* ``make handoff HANDOFF_RUN=r19`` in the same clone, brought forward to the commit that records these figures, which changes only documents, pictures and ``runs/signoff.csv``.
+* 23:57: ``make handoff HANDOFF_RUN=r19`` in the same clone, brought forward to commit b662bde, which records these figures and changes only documents, pictures and ``runs/signoff.csv``. It passed in 88 seconds: 155 files, 23 read-back sessions, none failed, and a manifest naming b662bde with the tree clean.
 
 Capture flip-flops of ``u_hl1``
 -------------------------------

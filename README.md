@@ -55,7 +55,7 @@ Release 1.2 is run r19 (runs/r19_release_1_2.rst). Run r17 built the mended RTL 
 * `make chip NUM_CORES=8` from a fresh clone of commit 6eba960 with an empty build folder: status 0 after 55 minutes.
 * `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in the same clone: status 0 after 138 minutes. The partition's recorded run ended `SIGNOFF PASS psi_core: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record), its DRC with the kit's extra rules after 6,192 s (the kit's memories as black boxes, density not checked). The chip's recorded run ended `SIGNOFF PASS psi_chip: 30 passed` (not applicable: frozen, rebuilt, faults, record), with setup +0.631 ns and hold +0.112 ns at its ports and its DRC after 1,590 s. Both wrote their 22 figures to `runs/signoff.csv`. Every project check passed (table below), and the timed memory test passed at both corners.
 * The release bars, `make release`'s two commands, each level in its own folder and each after its level's record: the partition's ended `SIGNOFF PASS psi_core: 30 passed` (`record` 24 of 24), and the chip's `SIGNOFF PASS psi_chip: 31 passed` (`record` 24 of 24, DRC 1,428 s). The partition's ran beside the chip's recorded sign-off.
-* `make handoff HANDOFF_RUN=r19` in the same clone, brought forward to the commit that records these figures (documents only): see runs/r19_release_1_2.rst.
+* `make handoff HANDOFF_RUN=r19` in the same clone, brought forward to commit b662bde, which records these figures and changes only documents, pictures and `runs/signoff.csv`: passed in 88 seconds, 155 files, 23 read-back sessions without a failure, manifest with tree clean.
 * The chip's own mutant run, which draws from the whole chip, leaves five survivors that no test was written for in this run: the core clock inverted at the clock gate of `u_frame`'s counters, bit 2 of `u_quality.pm1_addr` inverted, the second stage of one FIFO pointer synchroniser never reset, the result clock's inverting multiplexer with its test input stuck at 1, and `release_x == 1023` inverted in `u_frame.last_slot`. The chip's run still caught 26 of 30 and 19 of 20 (3 more equivalent, 1 set aside by `signoff`'s rule). They are listed here as found and not analysed.
 * The four mutants that survive the bench's mutant run change nothing at the pins in the use that Cobh-PSI interface and Cobh-PSI production test allow, so no test is written for them. The inverted core clock at the test input of the result clock multiplexer and the result domain's reset bypass stuck at 1 act only in test mode. There `res_valid` and `res_data` come from the test multiplexers, and `test_mode` changes only while `rst_n` is 0, which resets every flip-flop of the result domain. With `u_filter.read_delay2` stuck at 1 the rows of `u_hl2` are taken from the read data register instead of the word buffer. The two differ only at pixel 0 of the first pass after a reset or a memory test, which is the pass of a frame's first line, reads no row from `u_hl2` and has no centre line. Dropping the receiver reset's count from the union of the soft resets shortens the union to the reset's first core cycle. The union acts only on pixel beats from the receive FIFO, whose read side the receiver reset holds from its second cycle, so no beat arrives in the cycles that the union no longer covers. Monitors on copies of the RTL, not kept, confirmed both in every bench run: the union differed in 2,250 core cycles without a pixel beat, and the two words of `u_hl2` differed 14 times, each at pixel 0 of a first line. This is reasoning with monitors, not a proof of equivalence.
 * Open: at `FILTER_TAPS` = 9, the records of the passes after a last line longer than its period left up to 1.0 core cycle past the bound in a trial outside the bench (runs/r17_release_1_2.rst); the built chip has 5 taps.
@@ -84,7 +84,7 @@ These checks are the project's own and stand beside `signoff`. Each was seen to 
 | `flow/flat_timing.tcl` | `flat-timing` | every mode at the slow and fast corners over both levels, every register clocked (a register behind a gate that the mode holds closed counted apart), insertion delay, skew and the result window at the pins | pass: setup +0.177 ns slow, +0.969 ns fast; hold +0.031 ns slow, +0.052 ns fast; insertion 3.197 ns, skew 0.427 ns; result window +0.466 ns slow, +0.969 ns fast | a missing SPEF, a SPEF of the wrong level, a tighter skew limit, the free-running tree's root held at 0 (145 registers without a clock) |
 | `scripts/idle_power.sh` | `idle-power` | idle standard-cell power against full load from the workload's windows, on the final or (`PSI_POWER_STAGE=4_cts`) the clock-tree database | 4.77% (2.031 mW idle, 42.606 mW under load, typical corner) | swapped windows, a wrong scope |
 | `flow/check_clock_gates.tcl` | `clock-gates` | each clock gate's subtree and sinks, no buffer shared with free-running sinks, root gates near the root, idle and load power by gate; antenna diodes on clock nets counted apart | pass: 20 gates, no shared buffer, root gates at most 3 levels down, 2 antenna diodes on clock nets | a gated flip-flop moved onto a free-running net, the reverse, a missing window |
-| `scripts/handoff.sh` | `handoff` | every hand-off view collected from the signed-off databases, checked against what sign-off read, and read back | r19: see runs/r19_release_1_2.rst (r15: pass, 155 files, 23 read-back sessions) | a missing SPEF, a broken Liberty, an SDC naming a missing port, a SPEF with one net removed |
+| `scripts/handoff.sh` | `handoff` | every hand-off view collected from the signed-off databases, checked against what sign-off read, and read back | pass: 155 files, 23 read-back sessions, none failed | a missing SPEF, a broken Liberty, an SDC naming a missing port, a SPEF with one net removed |
 | `scripts/mbist_timed.sh` | `mbist-timed` | the `mbist` and `mbist_fault` runs on the routed netlists with SDF at the slow and fast corners: every timed instance annotated, no SDF message, no SRAM setup or hold violation (the bench's own monitor), the run finished and the fault run's fail bits | pass at both corners, 45,687 instances annotated, none left, `mbist` 62,223 and `mbist_fault` 62,933 core cycles, 50 to 56 minutes a run | data-input hold limits at three times the SDF's, `core_clk` at 3.5 ns |
 | `flow/check_current_density.py` | `current-density` | every supply segment against the technology LEF's DC limits, from `signoff`'s IR files | pass: worst segment at 7.86% of its limit in the partition, 29.65% in the chip | LEF limits at a tenth, an unparsable line, a via row moved away, a TopVia2 limit at a tenth |
 | `flow/psi_chip/check_result_routes.py` | `psi_chip-check-routes` | the result port's routes match in length and delay | 4.2 um, 2.68 ps | the router's own unmatched routes |
