@@ -57,7 +57,7 @@ Release 1.2 is run r19 (runs/r19_release_1_2.rst). Run r17 built the mended RTL 
 * The release bars, `make release`'s two commands, each level in its own folder and each after its level's record: the partition's ended `SIGNOFF PASS psi_core: 30 passed` (`record` 24 of 24), and the chip's `SIGNOFF PASS psi_chip: 31 passed` (`record` 24 of 24, DRC 1,428 s). The partition's ran beside the chip's recorded sign-off.
 * `make handoff HANDOFF_RUN=r19` in the same clone, brought forward to commit b662bde, which records these figures and changes only documents, pictures and `runs/signoff.csv`: passed in 88 seconds, 155 files, 23 read-back sessions without a failure, manifest with tree clean.
 * The chip's own mutant run, which draws from the whole chip, leaves five survivors that no test was written for in this run: the core clock inverted at the clock gate of `u_frame`'s counters, bit 2 of `u_quality.pm1_addr` inverted, the second stage of one FIFO pointer synchroniser never reset, the result clock's inverting multiplexer with its test input stuck at 1, and `release_x == 1023` inverted in `u_frame.last_slot`. The chip's run still caught 26 of 30 and 19 of 20 (3 more equivalent, 1 set aside by `signoff`'s rule). They are listed here as found and not analysed.
-* The four mutants that survive the bench's mutant run change nothing at the pins in the use that Cobh-PSI interface and Cobh-PSI production test allow, so no test is written for them. The inverted core clock at the test input of the result clock multiplexer and the result domain's reset bypass stuck at 1 act only in test mode. There `res_valid` and `res_data` come from the test multiplexers, and `test_mode` changes only while `rst_n` is 0, which resets every flip-flop of the result domain. With `u_filter.read_delay2` stuck at 1 the rows of `u_hl2` are taken from the read data register instead of the word buffer. The two differ only at pixel 0 of the first pass after a reset or a memory test, which is the pass of a frame's first line, reads no row from `u_hl2` and has no centre line. Dropping the receiver reset's count from the union of the soft resets shortens the union to the reset's first core cycle. The union acts only on pixel beats from the receive FIFO, whose read side the receiver reset holds from its second cycle, so no beat arrives in the cycles that the union no longer covers. Monitors on copies of the RTL, not kept, confirmed both in every bench run: the union differed in 2,250 core cycles without a pixel beat, and the two words of `u_hl2` differed 14 times, each at pixel 0 of a first line. This is reasoning with monitors, not a proof of equivalence.
+* The four mutants that survive the partition's mutant run change nothing at the pins in the use that Cobh-PSI interface and Cobh-PSI production test allow, so no test is written for them. The inverted core clock at the test input of the result clock multiplexer and the result domain's reset bypass stuck at 1 act only in test mode. There `res_valid` and `res_data` come from the test multiplexers, and `test_mode` changes only while `rst_n` is 0, which resets every flip-flop of the result domain. With `u_filter.read_delay2` stuck at 1 the rows of `u_hl2` are taken from the read data register instead of the word buffer. The two differ only at pixel 0 of the first pass after a reset or a memory test, which is the pass of a frame's first line, reads no row from `u_hl2` and has no centre line. Dropping the receiver reset's count from the union of the soft resets shortens the union to the reset's first core cycle. The union acts only on pixel beats from the receive FIFO, whose read side the receiver reset holds from its second cycle, so no beat arrives in the cycles that the union no longer covers. Monitors on copies of the RTL, not kept, confirmed both in every bench run: the union differed in 2,250 core cycles without a pixel beat, and the two words of `u_hl2` differed 14 times, each at pixel 0 of a first line. This is reasoning with monitors, not a proof of equivalence.
 * Open: at `FILTER_TAPS` = 9, the records of the passes after a last line longer than its period left up to 1.0 core cycle past the bound in a trial outside the bench (runs/r17_release_1_2.rst); the built chip has 5 taps.
 
 ## Building and testing
