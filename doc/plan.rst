@@ -80,7 +80,7 @@ unit                line in pass n                 rows used
 
 So the record of a pixel in line c is produced in pass c + 4. Lines outside the frame are replaced by the nearest line of the frame. Line 0 is its own upper neighbour in the quality window and stands for lines -1 and -2 in the vertical filter, and its fringe orders are taken from the left, starting at order 0 at pixel 0. No stored line of an earlier frame or of power-up is read.
 
-After the frame-end command the passes L + 1 to L + 4 follow the last line L with no received pixels. Their slots carry the positions only, and every row beyond line L is replaced by line L. ``psi_frame`` keeps the last four line periods, each the number of core cycles between the first pixels of two successive lines, and the passes replay them newest first: pass L + 1 starts one period of line L after the first pixel of line L, and each later pass one period of the line before after the pass before it, so pass L + p starts as long after line L as line L came after line L - p. The frame end advances the timer by one core cycle, so every pass starts one cycle earlier than that, which keeps the rounding of the measured times to the core cycle from making a pass record later than the latest within a frame. A frame of two to four lines uses its first period for the periods that it lacks, and a frame of one line the time from its first to its last pixel plus 16 cycles. Within such a pass pixel i is released at cycle floor(i * A / 1023) after the pass start, where A is the number of core cycles from the first to the last pixel of line L. A pass starts no earlier than 14 core cycles after the last slot of the line or pass before it, the least blanking of two received lines at 100 MHz, which ``psi_tilt`` needs to load its fit and ``psi_filter`` to emit its last pixels; after the last pass pixels are discarded for the same 14 cycles. The records of the last four lines therefore leave at the delay that they would have had within the frame, for line periods below 2^20 core cycles (9.1 ms) and a last line shorter than 2^16 core cycles (570 us) from its first to its last pixel, where the line timer and the line span saturate. When the blanking holds a pass back, as after a last line with a gap or a pause of ``pix_clk``, every later pass starts 14 cycles after the one before has ended, so the rounding of A adds up over the passes. Line numbers in the slots are 13 bits. From line 8188 on they run through 8188 to 8191 in turn, so the macros of ``psi_quality`` and ``psi_filter``, whose roles follow the low bits of the line, keep alternating, and the record's line field saturates at 4095. A receiver or transmitter reset that cuts a line also resets the pipeline, which drops the cut pass together with the candidate that ``psi_peak`` holds. Shadow settings are loaded only by passes of received lines.
+After the frame-end command the passes L + 1 to L + 4 follow the last line L with no received pixels. Their slots carry the positions only, and every row beyond line L is replaced by line L. ``psi_frame`` keeps the last four line periods, each the number of core cycles between the first pixels of two successive lines, and the passes replay them newest first: pass L + 1 starts one period of line L after the first pixel of line L, and each later pass one period of the line before after the pass before it, so pass L + p starts as long after line L as line L came after line L - p. The frame end advances the timer by one core cycle, so every pass starts one cycle earlier than that, which keeps the rounding of the measured times to the core cycle from making a pass record later than the latest within a frame. A frame of two to four lines uses its first period for the periods that it lacks, and a frame of one line the time from its first to its last pixel plus 16 cycles. A pass that repeats such a period waits it less one core cycle. Distinct periods telescope, so their roundings cancel, but a period rounded to the core cycle and waited k times would carry its rounding k times. Within such a pass pixel i is released at cycle floor(i * A / 1023) after the pass start, where A is the number of core cycles from the first to the last pixel of line L. A pass starts no earlier than 14 core cycles after the last slot of the line or pass before it, the least blanking of two received lines at 100 MHz, which ``psi_tilt`` needs to load its fit and ``psi_filter`` to emit its last pixels; after the last pass pixels are discarded for the same 14 cycles. The records of the last four lines therefore leave at the delay that they would have had within the frame, for line periods below 2^20 core cycles (9.1 ms) and a last line shorter than 2^16 core cycles (570 us) from its first to its last pixel, where the line timer and the line span saturate. When the blanking holds a pass back, as after a last line with a gap or a pause of ``pix_clk``, every later pass starts 14 cycles after the one before has ended, so the rounding of A adds up over the passes. Line numbers in the slots are 13 bits. From line 8188 on they run through 8188 to 8191 in turn, so the macros of ``psi_quality`` and ``psi_filter``, whose roles follow the low bits of the line, keep alternating, and the record's line field saturates at 4095. A receiver or transmitter reset that cuts a line also resets the pipeline, which drops the cut pass together with the candidate that ``psi_peak`` holds. Shadow settings are loaded only by passes of received lines.
 
 Processing
 ----------

@@ -234,8 +234,9 @@ module psi_frame (
       line_timer <= line_timer + {18'd0, timer_lead, !timer_lead};
   end
 
-  // the passes replay the frame's last periods, newest first, so their errors do not add up;
-  // a frame of two to four lines repeats its first period, and a one-line frame takes its last pixel plus 16 cycles
+  // The passes replay the frame's last periods, newest first, so that their roundings to the core cycle
+  // cancel. A frame of two to four lines repeats its first period and a one-line frame takes its last pixel
+  // plus 16 cycles. Each repeat is one cycle shorter, because a rounding waited again would add up.
   wire line_clk;
 
   psi_clock_gate u_cg_line (
@@ -248,9 +249,9 @@ module psi_frame (
   always @(posedge line_clk) begin
     if (line_first && !new_frame && (line_number == 13'd1)) begin
       period0 <= line_timer;
-      period1 <= line_timer;
-      period2 <= line_timer;
-      period3 <= line_timer;
+      period1 <= line_timer - 20'd1;
+      period2 <= line_timer - 20'd1;
+      period3 <= line_timer - 20'd1;
     end else if (line_first && !new_frame) begin
       period0 <= line_timer;
       period1 <= period0;
@@ -258,9 +259,9 @@ module psi_frame (
       period3 <= period2;
     end else if (line_last && (line_number == 13'd0)) begin
       period0 <= line_timer + 20'd16;
-      period1 <= line_timer + 20'd16;
-      period2 <= line_timer + 20'd16;
-      period3 <= line_timer + 20'd16;
+      period1 <= line_timer + 20'd15;
+      period2 <= line_timer + 20'd15;
+      period3 <= line_timer + 20'd15;
     end else if (pass_start) begin
       period0 <= period1;
       period1 <= period2;
