@@ -201,9 +201,17 @@ run               stimulus and checks
                   ways, two frames whose last line has a gap of 11 and of 8 cycles at pixel 500 with the frame
                   end as the next beat after its last pixel, so the first pass waits for the blanking, and a
                   line whose first pixel comes two core cycles after the last pass has released its last
-                  pixel, then a frame start and a frame of three lines. Then ``CONTROL`` = 0x0006, 0x0046,
-                  0x0026, 0x0066 and 0x0007 after a frame of five lines: the memory test must run and pass,
-                  and no defect record may leave from the write to four line periods after the test
+                  pixel, then a frame start and a frame of three lines. Then 20 frames of one to four lines
+                  of random pixels, 12 of them of two lines, with line blankings of 12 to 40 cycles and the
+                  frame end 0 to 3 cycles after the last pixel. Their passes repeat the first line period,
+                  or for one line its span plus 16 core cycles. Each frame starts where that period rounds
+                  up when counted in core cycles, on either phase of the result clock, and every record of
+                  its passes is held to its latency bound. The phase at which the receiver takes a beat one
+                  core cycle later was measured on the RTL with the bench's clocks, so a change in how the
+                  bench starts its clocks moves these frames off their phases. Then ``CONTROL`` = 0x0006,
+                  0x0046, 0x0026, 0x0066 and 0x0007 after a frame of five lines: the memory test must run
+                  and pass, and no defect record may leave from the write to four line periods after the
+                  test
 ``dense``         peaks closer than the spacing, rising and falling chains, defects at both ends of lines, and
                   dirt where the quality scores choose the fringe order
 ``errors``        bad op codes, read-only and unmapped writes, a fifth outstanding read, packets inside lines

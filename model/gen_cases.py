@@ -174,6 +174,29 @@ def frame_end_after(line, idle=3):
     return {line: lambda s: (s.idle(idle), s.control(m.CONTROL_FRAME_END))}
 
 
+# Phase of a beat's pix_clk edge against the core clock, in core cycles from the case's first beat,
+# at which the receiver takes the beat a core cycle later than one just before it. It was measured
+# on the RTL with the bench's clocks at 100 MHz.
+CAPTURE_PHASE = 0.6472
+
+
+def capture_wait(beat):
+    return (CAPTURE_PHASE - beat * PIX_PERIOD_NS / CORE_PERIOD_NS) % 1
+
+
+# A period counted in core cycles rounds up when the capture of its first pixel waits less than the
+# period's fraction of a core cycle. The next beat is placed just inside that range, on the given
+# phase of the result clock.
+def start_rounding_up(stim, period, result_phase):
+    fraction = (period * PIX_PERIOD_NS / CORE_PERIOD_NS) % 1
+    assert fraction > 0.02, period
+    beat = stim.now()
+    while not (fraction - 0.02 < capture_wait(beat) < fraction - 0.005
+               and int(beat * PIX_PERIOD_NS / CORE_PERIOD_NS) % 2 == result_phase):
+        beat += 1
+    stim.idle_until(beat)
+
+
 # a(x) follows the residual of the centre line, and every local maximum is a peak
 def observation_settings(stim):
     for j, value in enumerate((0, 0, 127, 0, 0)):
@@ -591,6 +614,18 @@ def case_frames():
     starts = stim.frame(noise, 3, 20, after_line=frame_end_after(2))
     flush_idle(stim, starts)
     stim.reads((m.ADDR_FRAME_COUNT, m.ADDR_DROPPED_PIXELS))
+
+    # Frames of one to four lines, each ended 0 to 3 cycles after its last pixel. Their passes repeat
+    # the first line period, or for one line its span plus 16 core cycles, and every frame starts where
+    # that period rounds up in core cycles, so a rounding repeated with the period would add up.
+    short_frames = ((2, 29), (2, 29), (2, 16), (2, 36), (2, 29), (2, 29), (2, 23), (2, 12), (2, 29), (2, 29),
+                    (2, 40), (2, 30), (3, 29), (3, 16), (3, 36), (4, 29), (4, 16), (4, 37), (1, 0), (1, 0))
+    for number, (count, blank) in enumerate(short_frames):
+        period = m.LINE_PIXELS + blank if count > 1 else m.LAST_PIXEL
+        start_rounding_up(stim, period, number % 2)
+        starts = stim.frame(noise, count, blank, after_line=frame_end_after(count - 1, number % 4))
+        flush_idle(stim, starts)
+    stim.reads((m.ADDR_FRAME_COUNT, m.ADDR_LINE_COUNT, m.ADDR_DROPPED_PIXELS))
     stim.idle(100)
     return stim, PIX_PERIOD_NS
 
