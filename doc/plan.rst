@@ -41,7 +41,7 @@ The wrappers are ``psi_sram_512x64`` and ``psi_sram_512x32`` (SRAM, ``A_DLY`` an
 Size
 ~~~~
 
-The requirements plan for about 31,000 cells. The RTL is larger: the flow's flat synthesis of runs r17 to r19 has 49,248 cells. At ``FILTER_TAPS`` = 5 the flow's flat synthesis of run r08 has 48,920 cells, of which the sign-off ``size`` check counts 38,245 logic cells, buffers and ties aside. The RTL with the clock gates of run r09 synthesizes to 48,230 cells. The flat netlist gives no split by unit, so the split below comes from a synthesis of the run r09 RTL with the hierarchy kept (``make psi_core-synth PSI_CORE_VARIANT=hier SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0``), which has 42,789 cells in all, buffers included. It buffers less than the flat synthesis, which buffers across the units' boundaries.
+The requirements plan for about 31,000 cells. The RTL is larger: the flow's flat synthesis of run r20 has 49,849 cells. At ``FILTER_TAPS`` = 5 the flow's flat synthesis of run r08 has 48,920 cells, of which the sign-off ``size`` check counts 38,245 logic cells, buffers and ties aside. The RTL with the clock gates of run r09 synthesizes to 48,230 cells. The flat netlist gives no split by unit, so the split below comes from a synthesis of the run r09 RTL with the hierarchy kept (``make psi_core-synth PSI_CORE_VARIANT=hier SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0``), which has 42,789 cells in all, buffers included. It buffers less than the flat synthesis, which buffers across the units' boundaries.
 
 ==================================  ======  =======
 unit                                cells   share
