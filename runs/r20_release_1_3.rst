@@ -32,6 +32,7 @@ How it ran
 * 01:31: ``make chip NUM_CORES=8`` in a fresh clone of commit dc017d3 with an empty build folder. Status 0 after 57 minutes.
 * 02:29: the clone brought forward to commit e5cd2b4, which adds the interface's corrections and the bench's new frames and changes no input of the layout, then ``make signoff NUM_CORES=8 SIGNOFF_CORES=12``. The partition's recorded run ended ``SIGNOFF PASS`` at 04:48 and the chip's at 05:23, the project checks and the timed memory test beside them passed, and current-density passed after them. Status 0 after 174 minutes.
 * 04:48 and 05:24: the release bars, ``make release``'s two commands, each level after its own record, in the same clone: both ``SIGNOFF PASS``.
+* 06:00: ``make handoff HANDOFF_RUN=r20`` in the same clone, brought forward to commit dac74ea, which records these figures and changes only documents, pictures and ``runs/signoff.csv``. It passed in 121 seconds: 155 files, 23 read-back sessions, none failed, and a manifest naming dac74ea with the tree clean.
 
 Sign-off of the partition, r20
 ------------------------------

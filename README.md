@@ -48,6 +48,7 @@ Release 1.3 is run r20 (runs/r20_release_1_3.rst), a new layout of the RTL of co
 * `make chip NUM_CORES=8` from a fresh clone of commit dc017d3 with an empty build folder: status 0 after 57 minutes.
 * `make signoff NUM_CORES=8 SIGNOFF_CORES=12` in the same clone, brought forward to commit e5cd2b4, which changes no input of the layout: status 0 after 174 minutes. The partition's recorded run ended `SIGNOFF PASS psi_core: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record), its DRC with the kit's extra rules after 7,789 s (the kit's memories as black boxes, density not checked). The chip's recorded run ended `SIGNOFF PASS psi_chip: 30 passed` (not applicable: frozen, rebuilt, faults, record), with setup +0.681 ns and hold +0.328 ns at its ports and its DRC after 2,117 s. Both wrote their 22 figures to `runs/signoff.csv`. Every project check passed (table below), and the timed memory test passed at both corners.
 * The release bars, `make release`'s two commands, each level in its own folder and each after its level's record: the partition's ended `SIGNOFF PASS psi_core: 30 passed` (`record` 24 of 24), beside the chip's recorded sign-off, and the chip's `SIGNOFF PASS psi_chip: 31 passed` (`record` 24 of 24, DRC 2,058 s).
+* `make handoff HANDOFF_RUN=r20` in the same clone, brought forward to commit dac74ea, which records these figures and changes only documents, pictures and `runs/signoff.csv`: passed in 121 seconds, 155 files, 23 read-back sessions without a failure, manifest with tree clean.
 * The chip's own mutant run, which draws from the whole chip, leaves five survivors that no test was written for: the core clock inverted at the clock gate of `u_frame`'s counters, bit 2 of `u_quality.pm1_addr` inverted, the second stage of one FIFO pointer synchroniser never reset, the result clock's inverting multiplexer with its test input stuck at 1, and `release_x == 1023` inverted in `u_frame.last_slot`. The chip's run still caught 26 of 30 and 19 of 20 (3 more equivalent, 1 set aside by `signoff`'s rule). They are listed here as found and not analysed.
 * The four mutants that survive the partition's mutant run change nothing at the pins in the use that Cobh-PSI interface and Cobh-PSI production test allow, so no test is written for them. The inverted core clock at the test input of the result clock multiplexer and the result domain's reset bypass stuck at 1 act only in test mode. There `res_valid` and `res_data` come from the test multiplexers, and `test_mode` changes only while `rst_n` is 0, which resets every flip-flop of the result domain. With `u_filter.read_delay2` stuck at 1 the rows of `u_hl2` are taken from the read data register instead of the word buffer. The two differ only at pixel 0 of the first pass after a reset or a memory test, which is the pass of a frame's first line, reads no row from `u_hl2` and has no centre line. Dropping the receiver reset's count from the union of the soft resets shortens the union to the reset's first core cycle. The union acts only on pixel beats from the receive FIFO, whose read side the receiver reset holds from its second cycle, so no beat arrives in the cycles that the union no longer covers. Monitors on copies of the RTL, not kept, confirmed both in every bench run: the union differed in 2,250 core cycles without a pixel beat, and the two words of `u_hl2` differed 14 times, each at pixel 0 of a first line. This is reasoning with monitors, not a proof of equivalence.
 * The new frames of the `frames` run can make only the two-line frames miss the bound on release 1.2's RTL, and by at most 0.13 core cycles: with fewer repeats, the frames of one, three and four lines stay at least 0.93 core cycles inside it at 5 taps over the whole phase range. Their phases come from the receiver's capture phase as measured with the bench's clocks, so a change to how the bench starts its clocks would move them off their worst phase without failing the run.
