@@ -60,7 +60,7 @@ Release 1.3 is run r20 (runs/r20_release_1_3.rst), a new layout of the RTL of co
 
 The project needs the installed `signoff` command (the sign-off of every level; it is not part of the repository), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command is `make ci`, which `.ci/run` runs. It checks the reference model and that `tests/cases` equals what `model/gen_cases.py` generates, runs `signoff` for lock, design and bench at both levels and for coverage and mutants on `psi_core`, runs the long frame (`make long-frame`), runs the four-state reset simulation, takes `psi_core` through global placement, holds the placed design to the floorplan and scan targets and the SRAM paths to their structure, and runs `signoff --early` on both levels. It took 569 seconds from a clean clone with an empty home folder on a 15-core machine, with the sign-off runs of r19 beside it (commit 6eba960).
+The test command is `make ci`, which `.ci/run` runs. It checks the reference model and that `tests/cases` equals what `model/gen_cases.py` generates, runs `signoff` for lock, design and bench at both levels and for coverage and mutants on `psi_core`, runs the long frame (`make long-frame`), runs the four-state reset simulation, takes `psi_core` through global placement, holds the placed design to the floorplan and scan targets and the SRAM paths to their structure, and runs `signoff --early` on both levels. It took 697 seconds from a clean clone with an empty home folder on a 15-core machine (commit 12345fe).
 
 `make signoff` builds everything from a clean checkout and judges it: the partition to GDS (`make final`, with the hold, setup and design ECO and the result domain's test clock ECO after detailed routing), its views with their result-port arcs (`make views`), the chip to its sealed and filled GDS (`make chip`), and `signoff` on both levels with `--record`, the chip after the partition, since its `levels` item reads the partition's report. The project's checks below that read no sign-off result, and the timed memory test (`make mbist-timed`), run beside the sign-off runs, and current-density runs after them. In r20 (`NUM_CORES=8`, `SIGNOFF_CORES=12`) the partition and the chip were built in 57 minutes, and `make signoff` took 174 minutes more: 9 minutes in which its `chip` prerequisite runs the chip's flow again from synthesis, 130 for the partition's sign-off, most of it the DRC with the kit's extra rules, and 35 for the chip's, with the project checks and the timed memory test beside them. These wall times hold for that one machine (15 cores, 48 GiB); the partition's DRC with the kit's extra rules varies most between machines and runs (5,797 s in r15, 9,092 s in r17, 7,789 s in r20). Each step runs even where one before it failed, and the target fails if any did. `make release` then applies the release bars to both levels, each in a folder of its own; `signoff` compares a release with the recorded figures, so it cannot be combined with `--record` in one run. `make handoff` collects the hand-off views (doc/integration.rst). `make pads-doc` and `make images` write the pad list, the bond diagram and the layout pictures in `doc/`. Build results go to `build/`, which may be a link to a cache folder. A flow variant is built again from scratch when the content of its inputs changes (`scripts/keep_build.sh`).
 
