@@ -51,7 +51,7 @@ Frames
 
 A frame is the run of lines of one scan. The first line after alignment, after a frame-start command and after a frame end is the first line of a new frame, and ``FRAME_COUNT`` is incremented when it starts. A frame may have any number of lines. The ``line`` field of its records saturates at 4095.
 
-The frame-end command is sent after the last line L. The chip then processes the four remaining passes (Cobh-PSI plan, Frames and passes) with the last line repeated. Pass L + p (p = 1 to 4) starts as long after the first pixel of line L as that pixel came after the first pixel of line L - p, less one core cycle, so that every record leaves at the same delay after its pixel as within a frame, to within the rounding of those times to the core cycle. This holds for line periods below 2^20 core cycles (9.1 ms) and a last line shorter than 2^16 core cycles (570 us) from its first to its last pixel, because the line timer and the line span saturate there. A frame of fewer than five lines uses its first line period for the periods that it lacks, and each pass that repeats it starts one more core cycle early, so that the rounding of that one measured period does not add up over the passes. A pass starts no earlier than 14 core cycles after the line or pass before it has released its last pixel, which is the least blanking of two received lines at 100 MHz. A gap or a pause of ``pix_clk`` that lengthens the last line can therefore hold the passes back. For the records of the last four lines, the bound in Order and latency counts pass L + 1 from the later of one line period after line L's first pixel and four core cycles after the ``pix_clk`` edge that samples the frame end (21 core cycles when the same write holds a soft reset), and a frame end later than one line period starts the first pass at once. The stage may move while the passes run.
+The frame-end command is sent after the last line L. The chip then processes the four remaining passes (Cobh-PSI plan, Frames and passes) with the last line repeated. Pass L + p (p = 1 to 4) starts as long after the first pixel of line L as that pixel came after the first pixel of line L - p, less one core cycle, so that every record leaves at the same delay after its pixel as within a frame, to within the rounding of those times to the core cycle. This holds for line periods below 2^20 core cycles (9.1 ms) and a last line shorter than 2^16 core cycles (570 us) from its first to its last pixel, because the line timer and the line span saturate there. A frame of fewer than five lines uses its first line period for the periods that it lacks, and each pass that repeats it starts one more core cycle early, so that the rounding of that one measured period does not add up over the passes. A pass starts no earlier than 14 core cycles after the line or pass before it has released its last pixel, which is the least blanking of two received lines at 100 MHz. A gap or a pause of ``pix_clk`` that lengthens the last line can therefore hold the passes back. For the records of the last four lines, the bound in Order and latency counts pass L + 1 from the later of one line period after line L's first pixel and five core cycles after the ``pix_clk`` edge that samples the frame end (21 core cycles when the same write holds a soft reset), and a frame end later than one line period starts the first pass at once. The stage may move while the passes run.
 
 Pixels that arrive before the last pass has released its last pixel, or in the 13 core cycles after, are discarded and counted in ``DROPPED_PIXELS``, so a pixel is taken at the earliest in the 14th core cycle after that release. The receiver then waits for a line gap to align again. The host must therefore leave at least four line periods plus 64 core cycles between the last pixel of a frame and the first pixel of the next one, and more when the passes are held or the frame end is late.
 
