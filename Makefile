@@ -10,7 +10,7 @@ SRAM_CHECK_STAGE ?= 4_cts
 CORE_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard flow/psi_core/*.tcl flow/psi_core/*.mk flow/psi_core/constraints/*.sdc))
 
 .PHONY: ci model cases cases-check bench long-frame early-core early-chip floorplan-check sram-structure sram-check \
-  reset-x scan-chains scan-shift current-density flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff release handoff clock-gates mbist-timed clean
+  reset-x scan-chains scan-shift current-density antenna antenna-selftest flat-timing idle-power utilization views chip pads-doc images keep-core synth place cts route final chip-floorplan signoff release handoff clock-gates mbist-timed clean
 
 # reference model and its cases
 model:
@@ -77,7 +77,7 @@ reset-x:
 long-frame:
 	scripts/long_frame.sh rtl build/long_frame
 
-ci: model cases-check bench long-frame reset-x floorplan-check sram-structure early-core early-chip
+ci: model cases-check bench long-frame reset-x antenna-selftest floorplan-check sram-structure early-core early-chip
 
 # full build and sign-off, outside CI
 cts: keep-core
@@ -119,6 +119,32 @@ current-density:
 	  --cells $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 	python3 flow/check_current_density.py $(CHIP_SIGNOFF_OUT) $(PLATFORM_LEF)/sg13g2_tech.lef \
 	  --cells $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef $(PSI_CORE_VIEWS)/psi_core.lef
+
+# the kit's antenna rules on both levels' final GDS, with the memories' metal and gates, a diode or driver
+# counted only from the metal that joins it (scripts/check_antenna.sh)
+ANTENNA_OUT ?= build/antenna
+ANTENNA_THREADS ?= 4
+CORE_CELL_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+CHIP_CELL_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef $(PSI_CORE_VIEWS)/psi_core.lef
+
+antenna:
+	status=0; \
+	ANTENNA_DEF=$(PSI_CORE_RESULTS)/6_final.def ANTENNA_LEFS="$(CORE_CELL_LEFS)" \
+	  scripts/check_antenna.sh $(PSI_CORE_RESULTS)/6_final.gds psi_core $(ANTENNA_OUT)/psi_core $(ANTENNA_THREADS) || status=1; \
+	ANTENNA_DEF=$(PSI_CHIP_RESULTS)/6_final.def ANTENNA_LEFS="$(CHIP_CELL_LEFS)" \
+	  scripts/check_antenna.sh $(PSI_CHIP_RESULTS)/6_final.gds psi_chip $(ANTENNA_OUT)/psi_chip $(ANTENNA_THREADS) || status=1; \
+	exit $$status
+
+# the antenna check on a drawn layout with two gates over the limit, one of which the kit's own deck passes
+antenna-selftest:
+	mkdir -p $(ANTENNA_OUT)/selftest
+	klayout -b -r scripts/antenna_bad_layout.py -rd output=$(ANTENNA_OUT)/selftest/bad.gds
+	! scripts/check_antenna.sh $(ANTENNA_OUT)/selftest/bad.gds top $(ANTENNA_OUT)/selftest 2 > $(ANTENNA_OUT)/selftest/check.log
+	cat $(ANTENNA_OUT)/selftest/check.log
+	grep -q '^gate at 1.00 0.50: Ant.b_Metal1 at 500.0' $(ANTENNA_OUT)/selftest/check.log
+	grep -q '^gate at 201.00 0.50: Ant.b_Metal2 at 303.2' $(ANTENNA_OUT)/selftest/check.log
+	grep -q '^FIGURE antenna_gates 2$$' $(ANTENNA_OUT)/selftest/check.log
+	@echo "antenna-selftest: pass, both gates failed"
 
 # idle standard-cell power against full load, from the workload's windows on the final netlist
 idle-power:
@@ -180,7 +206,7 @@ images:
 
 # every level through sign-off, and the project's own checks; each runs whatever failed before it
 # Only current-density reads sign-off's results, so the others run beside the sign-off runs.
-PROJECT_CHECKS = reset-x scan-shift sram-check utilization flat-timing idle-power clock-gates
+PROJECT_CHECKS = reset-x scan-shift sram-check utilization flat-timing idle-power clock-gates antenna
 PROJECT_CHECKS_AFTER = current-density
 PROJECT_CHECKS_LOG = build/project_checks.log
 

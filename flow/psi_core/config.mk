@@ -101,6 +101,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# antenna diodes beside the memories' pins, kept on their nets through the repairs (macro_diodes.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(PSI_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PSI_FLOW)/post_global_route.tcl
 # last hold repair on the routed database with extracted parasitics, then the result domain's test clock
 export POST_DETAIL_ROUTE_TCL = $(PSI_FLOW)/post_route.tcl
 export PSI_ECO_HOLD_MARGIN = 0.1

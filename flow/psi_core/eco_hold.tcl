@@ -233,6 +233,12 @@ foreach pin $endpoints {
 }
 puts "hold repair: $repaired endpoints, $skipped left for lack of setup slack"
 
+# a delay cell in front of a memory input, or a buffer behind a memory output, leaves a diode on the
+# other side of it: each diode goes back onto its pin's net, and a new gate that a memory drives gets
+# its own (macro_diodes.tcl)
+source $::env(PSI_FLOW)/macro_diodes.tcl
+set diode_nets [psi_macro_diodes]
+
 # new cells are placed around the routed ones, which stay where they are
 set added {}
 foreach inst [$block getInsts] {
@@ -256,7 +262,13 @@ foreach inst [$block getInsts] {
 global_connect
 puts "repair added or resized [llength $added] cells"
 
-# the nets of the new cells are routed again
+# the nets of the new cells and of the diodes that changed net are routed again
+foreach net $diode_nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
 if { [llength $added] } {
   foreach inst $added {
     foreach iterm [$inst getITerms] {
@@ -271,7 +283,7 @@ if { [llength $added] } {
   }
 }
 global_route -end_incremental -allow_congestion
-if { [llength $added] || $removed_cells } {
+if { [llength $added] || $removed_cells || [llength $diode_nets] } {
   detailed_route {*}$::all_args
 
   # rerouted nets can break the antenna rules again
