@@ -58,7 +58,7 @@ Keep-outs
 
 * The partition's abstract obstructs Metal1 to TopMetal1 over its whole outline. The top routes no signal over the partition and places no cell in it; its only metal there are the TopMetal2 straps of Supply, with their vias to the partition's TopMetal1 supply pins.
 * The 80 um ring channel on every side of the partition holds the core ring, the antenna diodes beside the partition's pins, the top's fill and all routes between pins and pads. Nothing else is placed in it.
-* Inside the partition each macro has a halo of 20 um without standard-cell rows (``PSI_MACRO_HALO``), and the macros lie flush with the partition's edges (Cobh-PSI plan, Floorplan). These are the partition's own and need nothing of the top.
+* Inside the partition each macro has a halo of 20 um without standard-cell rows (``PSI_MACRO_HALO``), and the macros lie flush with the partition's edges (Cobh-PSI plan, Floorplan). The antenna diodes of the macros' pins stand in the rows just outside the halos. These are the partition's own and need nothing of the top.
 
 Supply
 ------

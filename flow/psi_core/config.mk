@@ -114,5 +114,8 @@ export PSI_ECO_CAP_MARGIN = 15
 export PSI_ECO_SETUP_MARGIN = 0.5
 # delay buffers left on the result clock multiplexers' test inputs
 export PSI_TEST_CLOCK_KEEP = 5
+# a memory input whose routed and own antenna ratio exceed this share of the limit, in percent, is buffered
+# beside its diode (eco_antenna.tcl)
+export PSI_MEMORY_ANTENNA_SHARE = 80
 # decap cells go in ahead of detailed routing, so the fillers are plain
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
