@@ -8,9 +8,10 @@
 # folder is the kit's. Every gate over an antenna limit fails the check (antenna_report.py), which
 # names each gate's instance from the level's DEF and LEFs where they are given.
 set -euo pipefail
-gds=$1
+# KLayout reads a relative report path from the layout's folder, so both are made absolute
+gds=$(realpath -m "$1")
 top=$2
-out=$3
+out=$(realpath -m "$3")
 threads=${4:-4}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || { echo "FAIL antenna: no GDS $gds"; exit 1; }
@@ -30,6 +31,12 @@ rm -f "$out/antenna.lyrdb"
 start=$(date +%s)
 klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" \
   -rd threads="$threads" > "$out/antenna.log" 2>&1 || { tail -20 "$out/antenna.log"; echo "FAIL antenna: klayout stopped on $gds"; exit 1; }
+# KLayout ends with status 0 even where it could not write the report
+if grep -q "ERROR" "$out/antenna.log"; then
+  grep "ERROR" "$out/antenna.log" | head -5
+  echo "FAIL antenna: klayout reported an error on $gds"
+  exit 1
+fi
 echo "antenna: $top, deck ran for $(( $(date +%s) - start )) s"
 if [ -n "${ANTENNA_DEF:-}" ]; then
   python3 "$(dirname "$0")/antenna_report.py" "$out/antenna.lyrdb" "$top" --def "$ANTENNA_DEF" --lef $ANTENNA_LEFS
