@@ -84,6 +84,10 @@ proc loads_of {iterm} {
         continue
       }
       set master [[$other getInst] getMaster]
+      # an antenna diode beside a capture flip-flop loads the net and passes nothing on
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
       if {[regexp $buffer_pattern [$master getName]]} {
         foreach pin [[$other getInst] getITerms] {
           if {[$pin isOutputSignal]} {
