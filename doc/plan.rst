@@ -41,7 +41,7 @@ The wrappers are ``psi_sram_512x64`` and ``psi_sram_512x32`` (SRAM, ``A_DLY`` an
 Size
 ~~~~
 
-The requirements plan for about 31,000 cells. The RTL is larger: the flow's flat synthesis of run r20 has 49,849 cells. At ``FILTER_TAPS`` = 5 the flow's flat synthesis of run r08 has 48,920 cells, of which the sign-off ``size`` check counts 38,245 logic cells, buffers and ties aside. The RTL with the clock gates of run r09 synthesizes to 48,230 cells. The flat netlist gives no split by unit, so the split below comes from a synthesis of the run r09 RTL with the hierarchy kept (``make psi_core-synth PSI_CORE_VARIANT=hier SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0``), which has 42,789 cells in all, buffers included. It buffers less than the flat synthesis, which buffers across the units' boundaries.
+The requirements plan for about 31,000 cells. The RTL is larger: the flow's flat synthesis of runs r20 and r21 has 49,849 cells. At ``FILTER_TAPS`` = 5 the flow's flat synthesis of run r08 has 48,920 cells, of which the sign-off ``size`` check counts 38,245 logic cells, buffers and ties aside. The RTL with the clock gates of run r09 synthesizes to 48,230 cells. The flat netlist gives no split by unit, so the split below comes from a synthesis of the run r09 RTL with the hierarchy kept (``make psi_core-synth PSI_CORE_VARIANT=hier SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0``), which has 42,789 cells in all, buffers included. It buffers less than the flat synthesis, which buffers across the units' boundaries.
 
 ==================================  ======  =======
 unit                                cells   share
@@ -247,7 +247,7 @@ The outline of the partition was fixed at RTL freeze from the measured area. Aft
 * Receiver, CORDIC and quality unit at the west centre, unwrapper below ``u_uw``, tilt, filter and peak units in the east centre and the transmitter at the north-east.
 * Macros are flush with the core edge and at least 40 um apart, with a 20 um halo. ``u_hl0`` stands 100 um from the east column, so that rows 60 um wide lie beside the lower pins of ``u_hl1``, which face that channel.
 * The capture flip-flops of each macro's read data sit in the row just outside its halo, opposite their pins, because ``A_DOUT`` arrives about 6.5 ns into the 8.695 ns cycle at the slow corner.
-* An antenna diode (``sg13g2_antennanp``) stands beside each macro input, in the rows just outside the halo, and beside each gate that a macro output drives, on the same net (1,796 in all). A macro's own metal behind a pin takes up to 41% of the kit's antenna ratio, which the router's antenna check does not see, and a route can join a macro pin to its driver only on a metal above the pin's own; the diode, joined to the pin by the shortest wire, protects the gate from the lowest routed metal on. The flow places the diodes before global routing, puts each back onto its pin's net after every repair that puts a buffer in front of a pin, and stops if a pin is left without one.
+* An antenna diode (``sg13g2_antennanp``) stands beside each macro input, in the rows just outside the halo, and beside each gate that a macro output drives, on the same net (1,796 in all). A macro's own metal behind an input adds up to 35% of the kit's antenna ratio (its LEF's ``ANTENNAMAXAREACAR``), which the router's antenna check leaves out, and a route can join a macro pin to its driver only on a metal above the pin's own. The flow places the diodes before global routing, puts each back onto its pin's net after every repair that puts a buffer in front of a pin, and stops if a pin is left without one. After the routing ECO, a macro input whose routed ratio by the router's check plus the macro's own exceeds 80% of the limit on a metal where no diode or driver protects it gets a buffer beside its diode that drives only the pin and the diode. ``make antenna`` judges the GDS of both levels.
 
 The north row needs a core at least 2 x 784.48 + 40 = 1,609 um wide. The pixel port's pins are on the west edge in pad order, the result port's on the east edge between ``u_hl3`` and ``u_uw``, and ``core_clk``, ``rst_n``, ``scan_en`` and ``test_mode`` on the south edge.
 

@@ -142,18 +142,18 @@ Timed memory test
 * Icarus 13 ignores ``$setuphold`` and the SDF's timing checks. The SRAM macros' setup and hold are therefore checked by the bench's own monitor in each macro model (``tb/psi_sram_checks.sv``), with the largest setup and hold of each input group of each macro type in that corner's SDF (``flow/sdf/sram_limits.py``). A change of an input inside the window of a clock edge at which the check's condition holds is a violation. The standard cells' setup and hold are not evaluated in this run; static timing covers them at the same corners (``make flat-timing`` and sign-off).
 * The check fails when an instance with a module path is left without annotation, when the simulator reports an SDF error or warning, when a timing check or the SRAM monitor reports a violation, when a run does not finish in its time limit, or when the fault run does not report the faulty macros (``MBIST_FAIL`` 0x7F and ``MBIST_ADDR`` 347). It prints the annotated instance count and the core cycles of each run.
 
-Results of run r20 (``make signoff`` from a fresh clone of commit dc017d3, brought forward to commit e5cd2b4):
+Results of run r21 (``make signoff`` from a fresh clone of commit 32a3458):
 
 ==========  ================  ===================  ==============  ==============
 corner      run               annotated instances  core cycles     result
 ==========  ================  ===================  ==============  ==============
-slow        ``mbist``         46,525, none left    62,223          pass
-slow        ``mbist_fault``   46,525, none left    62,933          pass
-fast        ``mbist``         46,525, none left    62,223          pass
-fast        ``mbist_fault``   46,525, none left    62,933          pass
+slow        ``mbist``         46,624, none left    62,223          pass
+slow        ``mbist_fault``   46,624, none left    62,933          pass
+fast        ``mbist``         46,624, none left    62,223          pass
+fast        ``mbist_fault``   46,624, none left    62,933          pass
 ==========  ================  ===================  ==============  ==============
 
-No SRAM timing violation was reported in any run. Each run took 54 to 61 minutes on one thread, four runs side by side beside the sign-off runs. Run r19 (commit 6eba960) gave the same cycle counts with 45,687 instances annotated. Run r15 (commit 8370ba6) gave the same cycle counts with 44,826 instances annotated, in 40 to 47 minutes a run. Run r14 (commit f03054d) gave r15's figures. Run r11 (commit 0105ff5's bench on the netlists of commit 07cd322) gave the same cycle counts with 44,827 instances annotated. The check was seen to fail on bad inputs, each a ``mbist`` run at the slow corner on r11's netlists: with the hold limits of the data inputs at three times the SDF's (``PSI_MBIST_TIMED_SRAM_LIMITS``), the monitor reported ``DIN`` of ``u_uw`` changing 1.17 ns after a clock edge and the run failed after 20 violations; with ``core_clk`` at 3.5 ns (``PSI_MBIST_TIMED_PERIOD_NS``) the monitor reported ``MEN`` setup violations and the bench failed. The bench and run r10's netlist compiled without SDF, where the inputs change at the clock edge, also ended with 20 violations at the first memory accesses. Before the bench's unknown check took each signal apart, every timed run failed at the first result clock edge, because Icarus 13 finds a concatenation of known wires unknown.
+No SRAM timing violation was reported in any run. Each run took 46 to 52 minutes on one thread, four runs side by side beside the sign-off runs. Run r20 (commit dc017d3, before the antenna diodes at the memories' pins) gave the same cycle counts with 46,525 instances annotated, in 54 to 61 minutes a run. Run r19 (commit 6eba960) gave the same cycle counts with 45,687 instances annotated. Run r15 (commit 8370ba6) gave the same cycle counts with 44,826 instances annotated, in 40 to 47 minutes a run. Run r14 (commit f03054d) gave r15's figures. Run r11 (commit 0105ff5's bench on the netlists of commit 07cd322) gave the same cycle counts with 44,827 instances annotated. The check was seen to fail on bad inputs, each a ``mbist`` run at the slow corner on r11's netlists: with the hold limits of the data inputs at three times the SDF's (``PSI_MBIST_TIMED_SRAM_LIMITS``), the monitor reported ``DIN`` of ``u_uw`` changing 1.17 ns after a clock edge and the run failed after 20 violations; with ``core_clk`` at 3.5 ns (``PSI_MBIST_TIMED_PERIOD_NS``) the monitor reported ``MEN`` setup violations and the bench failed. The bench and run r10's netlist compiled without SDF, where the inputs change at the clock edge, also ended with 20 violations at the first memory accesses. Before the bench's unknown check took each signal apart, every timed run failed at the first result clock edge, because Icarus 13 finds a concatenation of known wires unknown.
 
 In run r17 the ``mbist`` run also carried the five memory-test starts with a frame end, 170,906 core cycles. At the gate level it simulated about 4 us a minute, which would have run past the check's limit of 4 hours a run, and the session ended before it did, so r17 has no verdict of this test. Those phases now run in ``frames`` (Functional testbench).
 

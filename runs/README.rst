@@ -30,6 +30,7 @@ r17    5            GDS, sign-off stopped   +0.174     0.00       +0.067     0  
 r18    5            GDS, sign-off stopped   -0.172     -0.74      met        0                see r19
 r19    5            GDS, release, hand-off  +0.365     0.00       +0.039     0         0      see r19
 r20    5            GDS, release, hand-off  +0.413     0.00       +0.081     0         0      see r20
+r21    5            GDS, release, hand-off  +0.393     0.00       +0.088     0         0      see r21
 =====  ===========  ======================  =========  =========  =========  ========  =====  ====================
 
 Records:
@@ -51,3 +52,4 @@ Records:
 * r17_release_1_2.rst: release 1.2's first layout of the mended RTL, the bench test of each defect on release 1.1's RTL, the crash in the routing ECO, the partition failing one memory read-data pin's capacitance, and a trial of the pass timing at 9 taps.
 * r19_release_1_2.rst: release 1.2 signed off at both levels: a wider channel beside ``u_hl1``'s lower pins for its capture flip-flops (r17's capacitance miss), the result clock's source path cleared of a hold delay cell (r18's setup miss), the memory-test phases with a frame end moved to the ``frames`` run, and ``make signoff``, ``make release`` and ``make handoff`` from a fresh clone.
 * r20_release_1_3.rst: release 1.3, the passes after frames of one to four lines with each repeated period one core cycle shorter, the bench's short frames that fail on release 1.2's RTL, a trial at 9 taps, and ``make signoff``, ``make release`` and ``make handoff`` from a fresh clone.
+* r21_release_1_4.rst: release 1.4, release 1.3's RTL laid out with an antenna diode at each memory pin and a buffer at each memory input still near the antenna limit after routing, the new antenna check failing release 1.3's partition GDS at nine memory inputs and passing both levels of r21, and ``make signoff``, ``make release`` and ``make handoff`` from a fresh clone.
